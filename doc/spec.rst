@@ -1,0 +1,436 @@
+==========================================
+Ionian-RMSC remosaic engine: specification
+==========================================
+
+Ionian-RMSC (block ``rmsc``) takes the row-interleaved long and short
+exposures of an RGBW sensor, matches the two exposures block by block, merges
+the white sites into 16-bit linear white, rebuilds the color sites from the
+previous output frame and the current color sites, and sends RAW16 Bayer. It
+is one flat ASAP7 block clocked at 1.125 GHz (``core_clk``, 0.889 ns) with a
+400 MHz AHB-Lite control port (``hclk``). This document gives every bit-level
+rule. The ports and registers as seen from outside are in the interface
+document (*Ionian-RMSC interface*), and the review findings in *Ionian-RMSC
+design review*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Image geometry
+==============
+
+A frame is cut into vertical stripes 256 sites wide. The sensor sends one
+stripe at a time, top to bottom, and each stripe is a whole number of bands of
+four rows. The frame geometry register gives the number of bands in a stripe
+(``B``, 1 to 64) and the number of stripes in a frame (``S``, 1 to 64).
+
+We name a site by its frame row ``y`` (0 to 4B-1), its stripe ``s`` and its
+column ``x`` inside the stripe (0 to 255). Band ``b`` of a stripe holds rows
+4b to 4b+3, and its row ``r`` is ``y mod 4``.
+
+The color filter repeats every four rows and four columns. White sites sit on
+the checkerboard where ``x + y`` is even. The 4x4 tile, with ``r = y mod 4``
+down and ``x mod 4`` across, is:
+
+====  ===  ===  ===  ===
+r     0    1    2    3
+====  ===  ===  ===  ===
+0     W    B    W    G
+1     B    W    G    W
+2     W    G    W    R
+3     G    W    R    W
+====  ===  ===  ===  ===
+
+Each row has 128 white sites. White column ``k`` (0 to 127) of row ``y`` is
+the site at ``x = 2k + (y mod 2)``. Its partner is the other site of the same
+input pair, at ``x = 2k + 1 - (y mod 2)``, which is always a color site.
+
+A block is the 4x4 square of one band at columns 4j to 4j+3, for block number
+``j`` from 0 to 63. It holds white columns 2j and 2j+1 of each of its four
+rows, eight white sites in all, and the eight color sites of one tile (two B,
+four G, two R).
+
+Input stream
+============
+
+The camera front end sends 32-bit words on ``pix_valid``/``pix_ready``. A
+word is taken on a ``core_clk`` edge where both are high.
+
+==========  =============================================================
+bits        content
+==========  =============================================================
+11:0        site at even column ``x = 2w`` (12-bit linear)
+23:12       site at odd column ``x = 2w + 1``
+24          exposure: 0 long, 1 short
+25          first word of a row
+26          first word of a band (row 0, long, word 0)
+27          first word of a stripe
+28          first word of a frame
+31:29       zero
+==========  =============================================================
+
+Inside a band the order is row 0 long, row 0 short, row 1 long, row 1 short
+and so on, each row 128 words with ``w`` from 0 to 127. Bands follow in order
+down the stripe, stripes from left to right, frames one after another with no
+gap required.
+
+The engine keeps its own position counters and never takes its position from
+the tags. It computes the expected tag byte of each word from its counters
+and compares it with bits 31:24. A difference sets the status event
+``TAG_ERROR`` for that word, and the word is still used where the counters
+place it. The first word after a core reset is the first word of a frame.
+
+At the first word of every frame the engine waits, with ``pix_ready`` low,
+until ``CTRL.ENABLE`` is 1 in the core domain. When it takes that word it
+captures the whole configuration (see *Configuration capture*).
+
+Log and exponent encoders
+=========================
+
+Both encoders use 64-segment piecewise-linear tables. Logs are unsigned Q4.8
+numbers held in 12 bits.
+
+log2
+----
+
+``log2(v)`` takes an unsigned value of up to 16 bits. For ``v = 0`` the
+result is 0. Otherwise let ``e = floor(log2 v)`` (0 to 15), and let ``M`` be
+the 11 bits below the leading one, left-aligned: ``M = (v << (11 - e)) &
+0x7FF`` when ``e <= 11``, and ``M = (v >> (e - 11)) & 0x7FF`` when ``e > 11``
+(the lower bits are dropped). With segment ``q = M >> 5`` and remainder ``t =
+M & 31``::
+
+    log2(v) = 256 e + T[q] + ((T[q+1] - T[q]) * t >> 5)
+
+where ``T[q] = round(256 * log2(1 + q/64))`` for q from 0 to 64 (round half
+away from zero; no value falls on a half). The result lies in 0 to 4095.
+
+==  =======================================================================
+q   T[q], q = 0 ..
+==  =======================================================================
+0   0 6 11 17 22 28 33 38 44 49 54 59 63 68 73 78
+16  82 87 92 96 100 105 109 113 118 122 126 130 134 138 142 146
+32  150 154 157 161 165 169 172 176 179 183 186 190 193 197 200 203
+48  207 210 213 216 220 223 226 229 232 235 238 241 244 247 250 253
+64  256
+==  =======================================================================
+
+For example ``log2(4095) = 256*11 + 253 + (3*31 >> 5) = 3071`` and
+``log2(1) = 0``.
+
+exp2
+----
+
+``exp2(u)`` takes a 12-bit log ``u`` and gives a 16-bit linear value. Let
+``e = u >> 8``, ``q = (u >> 2) & 63`` and ``t = u & 3``::
+
+    m = E[q] + ((E[q+1] - E[q]) * t >> 2)
+    exp2(u) = ((65536 + m) << e) >> 16
+
+where ``E[q] = round(65536 * (2^(q/64) - 1))`` for q from 0 to 64. For
+example ``exp2(0) = 1``, ``exp2(3071) = 4084`` and ``exp2(4095) = 65359``.
+
+==  =======================================================================
+q   E[q], q = 0 ..
+==  =======================================================================
+0   0 714 1435 2164 2902 3647 4400 5162 5932 6710 7496 8292 9096 9908
+14  10730 11560 12400 13249 14106 14974 15850 16737 17633 18538 19454
+25  20379 21315 22260 23216 24183 25160 26148 27146 28155 29175 30207
+36  31249 32303 33369 34446 35534 36635 37747 38872 40009 41158 42320
+47  43495 44682 45882 47095 48322 49562 50815 52082 53363 54658 55966
+58  57289 58627 59979 61346 62727 64124 65536
+==  =======================================================================
+
+Exposure-ratio tracker
+======================
+
+The tracker holds the exposure ratio ``R``, an unsigned Q2.8 log in 0 to 1024
+(0 to 4.0, a factor of 1 to 16). It reads every short white site of the
+stream once, in arrival order, across bands, stripes and frames.
+
+For short white column ``k`` of row ``y`` let ``L = log2(long)`` of the long
+site at the same place and ``Sh = log2(short)``. The short macro then stores
+the normalized log ``N = min(4095, Sh + R)``, using ``R`` before this site's
+update, and ``R`` is updated::
+
+    d    = L - Sh                         (signed, 13 bits)
+    diff = d - R                          (17-bit two's complement)
+    R'   = clamp(R + (diff >>> 3), 0, 1024)
+
+``>>>`` is an arithmetic shift, so ``diff >>> 3`` is ``floor(diff / 8)``.
+Note that ``R + floor((d - R)/8)`` equals ``floor((d + 7R)/8)``, and the
+hardware may use either form.
+
+``R`` is 0 after a core reset. When a frame's captured ``CTRL.RATIO_LOAD`` is
+1, ``R`` is set to ``min(1024, RATIO_INIT)`` before that frame's first short
+site is normalized. Short color sites are stored as they arrive, linear.
+
+The update closes in one ``core_clk`` cycle. It has no multicycle or false
+path.
+
+Stripe buffers and their occupancy
+==================================
+
+Each exposure has two 256x64 macros used as a ping-pong by band: band number
+``n`` of the stream (counted from 0 after a core reset, over all stripes and
+frames) goes to macro ``n mod 2``. A word holds four sites of one row::
+
+    bits 11:0 site 4w, 23:12 site 4w+1, 35:24 site 4w+2, 47:36 site 4w+3,
+    bits 63:48 zero; address = 64 r + w (w from 0 to 63)
+
+The long macro holds the long sites as they arrive. The short macro holds the
+normalized log ``N`` at each white site and the linear short value at each
+color site. The pixel writer assembles two input words into one macro word
+and writes it once the second word arrives.
+
+While short row ``r`` arrives, the pixel writer reads back long word ``w`` of
+row ``r`` for the tracker, ahead of short words 2w and 2w+1.
+
+The window's leading edge reads each stored word exactly once (see next
+section). Input word ``w`` of band ``n`` may be written into macro ``n mod
+2`` only after the leading edge has read word ``w >> 1`` of all four rows of
+band ``n - 2``. Until then ``pix_ready`` stays low. A macro takes one access a
+cycle. When the leading edge and the pixel writer want one macro in the same
+cycle, the leading edge goes first.
+
+The table shows one macro pair over the 1024 cycles of a band at full rate,
+in steady state, for band ``m`` being matched. Cycles count from the start of
+block 0 of band ``m`` (the band before it was written into the other macro).
+
+===============  ========================  ===========================
+cycles           macro ``m mod 2``         macro ``(m+1) mod 2``
+===============  ========================  ===========================
+0 to 511         leading edge reads band   pixel writer writes band
+                 ``m`` words 32 to 63, 4   ``m + 1`` rows 1 to 3 (8
+                 reads per 16 cycles       writes or read-backs per 16)
+512 to 1023      pixel writer writes band  leading edge reads band
+                 ``m + 2`` rows 0 and 1    ``m + 1`` words 0 to 31
+===============  ========================  ===========================
+
+The input of band ``m + 1`` starts between 528 and 388 cycles before block 0
+of band ``m``. The write rule holds it back to the early end, and its row 3
+short word 0 then arrives about 140 cycles before the leading edge needs it.
+Each macro sees at most 12 accesses in any 16 cycles.
+
+Window register file and matching
+=================================
+
+The window views the stream of bands as one sequence of white columns:
+position ``p = 128 n + k`` is white column ``k`` of band ``n``. For each
+position the window keeps four rows. The short part has 129 slots holding
+positions ``P - 64`` to ``P + 64``, and the long part 65 slots holding ``P``
+to ``P + 64``, where ``P = 128 n + 2j`` is the first white column of the
+block being matched. A short slot holds ``N`` (12 bits) for each row. A long
+slot holds ``log2`` of the long white site (12 bits) and the linear long
+partner color site (12 bits) for each row. Each slot also carries its band
+number modulo 4 and a valid bit.
+
+Every block the window shifts by two positions and the leading edge inserts
+positions ``P + 65`` and ``P + 66``, taken from one long word and one short
+word of each row. When the next band's words are not yet written, the leading
+edge inserts invalid positions instead, so the current band still finishes.
+The next band then starts afresh: the window is emptied and the leading edge
+fills positions up to ``P + 64`` of that band's block 0 before matching
+resumes. After a core reset the first band also starts this way.
+
+Candidate offset ``o`` (0 to 127) compares the long white site of column ``c``
+(2j or 2j+1) of row ``r`` with the short value of column ``c + o - 64`` of
+the same row. A candidate is valid when every short column it uses lies in 0
+to 127 of the same band, that is ``64 - 2j <= o <= 190 - 2j``::
+
+    cost(o) = sum over r in 0..3, c in {2j, 2j+1} of |LL[r][c] - N[r][c+o-64]|
+    cost(o) = 32767 for an invalid candidate
+
+The cost of a valid candidate is at most 32760, and offset 64 is always
+valid. The winner is the candidate of lowest cost, and the smaller offset on
+a tie.
+
+Eight matchers (parameter ``MATCHERS``) each score one candidate a cycle. In
+step ``s`` (0 to 15) of a block matcher ``m`` scores offset ``o = 8s + m``,
+so a block takes 16 cycles. Each matcher keeps the cost, offset and eight
+short operands of its best candidate, and the best select then takes the
+minimum over the matchers.
+
+Merge
+=====
+
+The merge blends each of the block's eight white sites with its matched
+short value. With ``Lv = LL[r][c]``, ``Sv = N[r][c + o - 64]``, the winner's
+cost ``C`` and the frame's ``MERGE`` register::
+
+    penalty = min(255, C >> COST_SHIFT)
+    ws      = 255                                  if Lv >= SAT_LOG
+              max(0, SHORT_WEIGHT - penalty)       otherwise
+    wl      = 256 - ws
+    W       = (wl * exp2(Lv) + ws * exp2(Sv) + 128) >> 8
+
+``W`` is the 16-bit linear white of that site. The rounding is half up.
+
+Block vectors
+=============
+
+Each block's result is written to the 256x32 vector macro at address ``64
+(f mod 4) + j``, where ``f = B s + b`` is the band's index within its frame.
+The word holds the offset in bits 6:0 and the cost in bits 22:8, and zero
+elsewhere. Software reads it over AHB.
+
+Infill and remosaic
+===================
+
+The output is RAW16 Bayer with R at even row and even column, B at odd row
+and odd column, and G elsewhere. Each output site ``(r, x)`` of a block is
+built from the block's merged whites, its long color sites and, when used,
+the previous frame. ``q`` is the 2x2 quad that holds the site.
+
+=========  ==============================================================
+term       value
+=========  ==============================================================
+Wq         ``(Wa + Wb + 1) >> 1`` of the two merged whites in quad q
+Wblk       ``(sum of the eight merged whites + 4) >> 3``
+Cc         mean of the block's long color sites of the site's Bayer
+           color: R ``(R0+R1+1)>>1``, G ``(G0+G1+G2+G3+2)>>2``,
+           B ``(B0+B1+1)>>1``
+P          previous frame's site at the same place
+Pq         ``(P0+P1+P2+P3+2) >> 2`` over the previous frame's quad q
+=========  ==============================================================
+
+With logs taken by ``log2`` and held as signed numbers::
+
+    Ecur  = log2(Cc) + log2(Wq) - log2(Wblk)
+    Eprev = log2(P) + log2(Wq) - log2(Pq)
+    E     = (Ecur + Eprev) >>> 1      when the band uses the previous frame
+    E     = Ecur                      otherwise
+    out   = exp2(clamp(E, 0, 4095))
+
+A band uses the previous frame when its frame's ``CTRL.PREV_ENABLE`` is 1 and
+all of its tile's beats arrived with ``RRESP`` OKAY. Otherwise it is a
+fallback band.
+
+The previous frame is the last output frame written back by the ISP, RAW16 in
+rows: the site at ``(y, s, x)`` is the little-endian 16-bit word at byte
+address ``PREV_BASE + y * PREV_STRIDE + 512 s + 2 x``. One row of one stripe
+is one 512-byte burst of 32 beats (``ARLEN`` 31, 16 bytes a beat). Base and
+stride are multiples of 512, so no burst crosses a 4 KB boundary.
+
+The remosaic sends each block's 16 sites in raster order inside the block,
+blocks in band order, bands in stream order, on a 24-bit stream:
+
+==========  =============================================================
+bits        content
+==========  =============================================================
+15:0        site value
+16          first site of a block
+17          first site of a band
+18          first site of a stripe
+19          first site of a frame
+20          last site of a frame
+21          the band is a fallback band
+23:22       zero
+==========  =============================================================
+
+Previous-frame fetch
+====================
+
+When the pixel input takes the first word of band ``n`` of a frame whose
+``CTRL.PREV_ENABLE`` is 1, it queues a fetch of that band's four rows. The
+fetch writes tile macro ``n mod 2`` (same word layout as the stripe macros,
+with 16-bit sites: bits 15:0 site 4w, 31:16 site 4w+1 and so on) and may
+start once the infill has finished band ``n - 2``. It issues the four bursts
+in row order and accepts beats at up to one every two cycles, since each beat
+is two macro words. The infill of a band waits until its fetch is complete.
+
+A beat whose ``RRESP`` is not OKAY marks the band as a fallback band and sets
+the status event ``READ_ERROR``. The rest of its beats are still taken.
+
+Configuration capture
+=====================
+
+The AHB registers live in the ``hclk`` domain. Their values are sent
+continuously to the core domain as one bundle under a four-phase handshake,
+so the core holds a copy that is at most 16 ``hclk`` cycles old. At the first
+word of each frame the pixel input captures that copy. A frame marker travels
+with the frame's data, and each stage switches to the captured copy when the
+marker reaches it, so frames in flight at the same time never mix settings.
+A register write that ends at least 16 ``hclk`` cycles before a frame's first
+word is taken applies to that frame, and one that ends later applies to that
+frame or the next.
+
+Status events (``TAG_ERROR``, ``READ_ERROR``, ``FRAME_DONE``), the current
+ratio and the frame count are sent back the same way. A bundle is held in
+transfer registers without reset, loaded only while request and synchronized
+acknowledge are both low, so a reset on either side never tears it.
+
+Clocks, resets and modes
+========================
+
+=========  =========  ==========================  ========================
+clock      port       period                      domain
+=========  =========  ==========================  ========================
+core_clk   core_clk   0.889 ns func, 10 ns shift  datapath, AXI port
+hclk       hclk       2.5 ns func, 10 ns shift    AHB slave, registers, irq
+=========  =========  ==========================  ========================
+
+The clocks are asynchronous. Each reset is active low and passes through a
+two-flop synchronizer in its clock for both assertion and release, so every
+flop resets synchronously at the same edge. Ready outputs are registered and
+cleared by that same synchronized reset, so they fall at the edge that resets
+the logic behind them. A clock gate is forced on while its domain is in reset.
+
+=========== ======== ==============================================  ==========
+reset        clock    what it clears                                  minimum
+=========== ======== ==============================================  ==========
+core_rst_n   core_clk the datapath, tracker, stripe and tile state,   4 core_clk
+                      the core side of both crossings
+aresetn      core_clk the AXI port: outstanding bursts and beats      4 core_clk
+hresetn      hclk     the AHB slave and registers                     4 hclk
+=========== ======== ==============================================  ==========
+
+The minimum is the two synchronizer stages, one edge for the synchronous
+reset and one cycle of margin.
+
+A core reset alone leaves the AXI port running. It stops issuing bursts and
+takes and drops the beats still owed. An AXI reset alone returns the port to
+idle with nothing owed. The core marks the band whose fetch was under way as
+a fallback band and sets ``READ_ERROR``. A band whose fetch would start while
+the port is in reset is a fallback band too, and fetching resumes with the
+next queued band after release. An AHB reset alone clears the registers
+to their reset values, and the core keeps its copy of the configuration until
+the next bundle arrives. The AHB address phase is captured even while the
+synchronized reset is asserted, and ``ahb_hreadyout`` stays low until it is
+released, so a transfer in the first cycle after ``hresetn`` rises is served.
+A vector read while the core is in reset ends with an ERROR response.
+
+Modes are ``func`` and ``shift``. In shift, ``scan_mode`` and ``scan_en`` are
+1, both clocks run at 100 MHz, clock gates pass the clock through their test
+enable and the reset synchronizers are held released. Sixteen scan chains run
+from ``scan_in[15:0]`` to ``scan_out[15:0]``; no chain mixes clocks, and the
+``hclk`` flops have a chain of their own.
+
+Throughput
+==========
+
+With the source always valid, the sink always ready and the AXI slave at full
+rate, the engine sends one site a cycle: a band of 1024 output sites every
+1024 cycles, with no lost cycle at band, stripe or frame changes. The bench
+measures this as output sites per 1000 ``core_clk`` cycles over the sustained
+part of the workload run, which must reach 990.
+
+Budgets and sizes
+=================
+
+=====================  ===========  =====================================
+item                   figure       derivation
+=====================  ===========  =====================================
+core_clk period        889 ps       1.125 GHz
+setup uncertainty      27 ps        specification
+pixel input budget     417 ps       889 - 445 - 27, to the pin register
+Bayer output budget    507 ps       889 - 355 - 27, from the pin register
+AXI budget             372 ps       889 - 490 - 27
+AHB budget             1325 ps      2500 - 1100 - 75
+window flops           12,432       (129 x 12 + 65 x 24) x 4 rows
+macros                 4,560 um2    six 16.72 x 42 um and one 8.36 x 42 um
+=====================  ===========  =====================================
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay cancels and only the skew at the port registers (at most 30
+ps) remains.
