@@ -69,6 +69,9 @@ bits        content
 31:29       zero
 ==========  =============================================================
 
+The tag bits add up, so the first word of a frame carries bits 25 to 28
+together, and bit 25 is set on word 0 of every row of either exposure.
+
 Inside a band the order is row 0 long, row 0 short, row 1 long, row 1 short
 and so on, each row 128 words with ``w`` from 0 to 127. Bands follow in order
 down the stripe, stripes from left to right, frames one after another with no
@@ -285,7 +288,9 @@ the previous frame. ``q`` is the 2x2 quad that holds the site.
 =========  ==============================================================
 term       value
 =========  ==============================================================
-Wq         ``(Wa + Wb + 1) >> 1`` of the two merged whites in quad q
+Wq         ``(Wa + Wb + 1) >> 1`` of the two merged whites in quad q,
+           which are rows 2qr and 2qr+1 at white column 2j+qc for the
+           quad in quad row qr and quad column qc
 Wblk       ``(sum of the eight merged whites + 4) >> 3``
 Cc         mean of the block's long color sites of the site's Bayer
            color: R ``(R0+R1+1)>>1``, G ``(G0+G1+G2+G3+2)>>2``,
@@ -312,6 +317,8 @@ address ``PREV_BASE + y * PREV_STRIDE + 512 s + 2 x``. One row of one stripe
 is one 512-byte burst of 32 beats (``ARLEN`` 31, 16 bytes a beat). Base and
 stride are multiples of 512, so no burst crosses a 4 KB boundary.
 
+Byte addresses are taken modulo 2^32.
+
 The remosaic sends each block's 16 sites in raster order inside the block,
 blocks in band order, bands in stream order, on a 24-bit stream:
 
@@ -327,6 +334,9 @@ bits        content
 21          the band is a fallback band
 23:22       zero
 ==========  =============================================================
+
+The tag bits add up as on the input, so the first site of a frame carries
+bits 16 to 19 together.
 
 Previous-frame fetch
 ====================
