@@ -108,7 +108,9 @@ These accesses end with a two-cycle ERROR response and change nothing:
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not zero;
 - a write to ID, RATIO, FRAME_COUNT or a VECTOR;
 - a VECTOR read while the core domain is in reset, including a reset that
-  arrives while the read waits.
+  arrives while the read waits, and one that starts within 8 ``hclk``
+  cycles after ``core_rst_n`` rises, while the core side of the crossing
+  waits out its quiet time.
 
 Requests that meet
 ==================
@@ -140,4 +142,10 @@ Resets
 Each reset must stay low for at least four cycles of its clock. After
 ``core_rst_n`` rises, the first input word taken is the first word of a
 frame, the ratio is 0 and the band count starts again at 0. A transfer in the
-first cycle after any reset ends is served normally.
+first cycle after any reset ends is served normally, apart from the VECTOR
+read just after a core reset named above.
+
+The AHB address phase is captured without a reset (design review R4), so
+``ahb_hready`` must be high in at least one ``hclk`` cycle while ``hresetn``
+is low, as any AHB-Lite master leaves it. Until then ``ahb_hreadyout`` may be
+unknown in simulation.

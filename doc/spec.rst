@@ -213,28 +213,38 @@ cycles           macro ``m mod 2``         macro ``(m+1) mod 2``
 The input of band ``m + 1`` starts between 528 and 388 cycles before block 0
 of band ``m``. The write rule holds it back to the early end, and its row 3
 short word 0 then arrives about 140 cycles before the leading edge needs it.
-Each macro sees at most 12 accesses in any 16 cycles.
+Each macro sees at most 12 accesses in any 16 cycles. The leading edge in
+fact reads one word ahead of the table (words 33 to 63 of band ``m``, then
+words 0 to 32 of band ``m + 1``), which leaves about 124 cycles of margin.
 
 Window register file and matching
 =================================
 
 The window views the stream of bands as one sequence of white columns:
 position ``p = 128 n + k`` is white column ``k`` of band ``n``. For each
-position the window keeps four rows. The short part has 129 slots holding
-positions ``P - 64`` to ``P + 64``, and the long part 65 slots holding ``P``
-to ``P + 64``, where ``P = 128 n + 2j`` is the first white column of the
+position the window keeps four rows. The short part has 130 slots holding
+positions ``P - 64`` to ``P + 65``, and the long part 66 slots holding ``P``
+to ``P + 65``, where ``P = 128 n + 2j`` is the first white column of the
 block being matched. A short slot holds ``N`` (12 bits) for each row. A long
 slot holds ``log2`` of the long white site (12 bits) and the linear long
-partner color site (12 bits) for each row. Each slot also carries its band
-number modulo 4 and a valid bit.
+partner color site (12 bits) for each row. The slots carry no band tag or
+valid bit, since a candidate's validity follows from ``j`` alone: every
+position of another band, or one not yet filled, lies outside the valid
+range below.
 
 Every block the window shifts by two positions and the leading edge inserts
-positions ``P + 65`` and ``P + 66``, taken from one long word and one short
-word of each row. When the next band's words are not yet written, the leading
-edge inserts invalid positions instead, so the current band still finishes.
-The next band then starts afresh: the window is emptied and the leading edge
-fills positions up to ``P + 64`` of that band's block 0 before matching
-resumes. After a core reset the first band also starts this way.
+positions ``P + 66`` and ``P + 67``, one long word and one short word of each
+row. The read of a column of the next band must start by step 7 of the
+block, because its data reaches the window eight cycles later. When the next
+band's words are not yet written by then, the leading edge inserts invalid
+positions instead, so the current band still finishes. The next band then
+starts afresh: the leading edge refills positions up to ``P + 65`` of that
+band's block 0 before matching resumes. After a core reset the first band
+also starts this way.
+
+The leading edge counts a column of the next band as read (``read_column``)
+only when that band starts without a refill. A refill reads those columns
+again, and counting them earlier would let the input overwrite them first.
 
 Candidate offset ``o`` (0 to 127) compares the long white site of column ``c``
 (2j or 2j+1) of row ``r`` with the short value of column ``c + o - 64`` of
@@ -421,7 +431,15 @@ Throughput
 
 With the source always valid, the sink always ready and the AXI slave at full
 rate, the engine sends one site a cycle: a band of 1024 output sites every
-1024 cycles, with no lost cycle at band, stripe or frame changes. The bench
+1024 cycles, with no lost cycle at band, stripe or frame changes.
+
+This holds once the input leads the matching by about 1.5 bands. After a core
+reset, or after the input has paused for more than a band, the input leads by
+only one band, so the next band's first columns are not written in time and
+each band is refilled. Such a band takes about 1,177 cycles, and the input
+gains about 150 cycles on each, so from the fifth band on every band takes
+1,024 cycles. The sustained part of the workload run therefore starts at the
+first site of band 4. The bench
 measures this as output sites per 1000 ``core_clk`` cycles over the sustained
 part of the workload run, which must reach 990.
 
@@ -437,7 +455,7 @@ pixel input budget     417 ps       889 - 445 - 27, to the pin register
 Bayer output budget    507 ps       889 - 355 - 27, from the pin register
 AXI budget             372 ps       889 - 490 - 27
 AHB budget             1325 ps      2500 - 1100 - 75
-window flops           12,432       (129 x 12 + 65 x 24) x 4 rows
+window slot flops      12,576       (130 x 12 + 66 x 24) x 4 rows
 macros                 4,560 um2    six 16.72 x 42 um and one 8.36 x 42 um
 =====================  ===========  =====================================
 

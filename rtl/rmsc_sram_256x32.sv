@@ -1,0 +1,34 @@
+// 256x32 single-port SRAM with a registered read port
+module rmsc_sram_256x32 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] macro_rdata;
+  logic        read_pending;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // output register, loaded only after a read
+  always_ff @(posedge clk) begin
+    read_pending <= ce & ~we;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
