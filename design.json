@@ -69,7 +69,18 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=frames",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=ahb_reset",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=registers",
+      "+test=limits",
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",

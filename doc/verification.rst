@@ -34,7 +34,9 @@ AHB master       writes each frame's registers (CTRL last), reads results,
                  data phases
 ===============  ==============================================================
 
-The AXI slave checks every read address: ARLEN is 31, the address is a
+The bus has one slave, so HREADY is the engine's HREADYOUT, held high while
+``hresetn`` is low as an AHB-Lite interconnect leaves it. The AXI slave
+checks every read address: ARLEN is 31, the address is a
 multiple of 512, no burst crosses 4 KB, and ARVALID with its address is held
 until ARREADY. The AHB master checks that a register access takes no wait
 state and that every ERROR response has exactly two cycles (HREADYOUT low
@@ -139,11 +141,14 @@ plusargs                       what it checks                                   
 
 We run ``stalls`` and ``resets`` with seeds 1 and 2, which makes twelve runs.
 
-Throughput is measured in ``workload`` from the first output site of the case
-to its last, as sites times 1000 over the cycles between them. When output
-stops inside that span, the bench prints each gap longer than two cycles with
-the site where it ended, and each stretch longer than 16 cycles in which the
-engine held the input off, so that a low figure can be traced from the ports.
+Throughput is measured in ``workload`` from the first site of band 4, where
+the specification's sustained part starts, to the last site of the case, as
+sites times 1000 over the cycles between them. The bench also prints the
+figure from the first site, which includes the refills of bands 1 to 4 after
+reset. When output stops after its first site, the bench prints each gap
+longer than two cycles with the site where it ended, and each stretch longer
+than 16 cycles in which the engine held the input off, so that a low figure
+can be traced from the ports.
 
 Case files
 ==========

@@ -35,9 +35,11 @@ module rmsc_axi_port (
   logic [7:0]  owed;
   logic [7:0]  owed_next;
   logic [7:0]  stale;
+  logic [7:0]  stale_next;
+  logic        stale_pending;
 
   // Read address channel
-  assign request_ready = axi_rst_n && rst_n && !axi_arvalid && stale == 8'd0;
+  assign request_ready = axi_rst_n && rst_n && !axi_arvalid && !stale_pending && stale == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
@@ -120,13 +122,35 @@ module rmsc_axi_port (
 
   // During a core reset every owed beat belongs to a fetch that the reset
   // cancelled, so the stale count follows the owed count until the release.
+  // A burst still waiting for ARREADY must stay valid through the reset, so
+  // its beats are marked stale when it is accepted, even after the release.
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      stale_pending <= 1'b0;
+    end else if (!rst_n && axi_arvalid) begin
+      stale_pending <= 1'b1;
+    end else if (burst_accepted) begin
+      stale_pending <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    stale_next = stale;
+    if (stale_pending && burst_accepted) begin
+      stale_next = stale_next + 8'd32;
+    end
+    if (beat_taken && stale != 8'd0) begin
+      stale_next = stale_next - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
       stale <= 8'd0;
     end else if (!rst_n) begin
       stale <= owed_next;
-    end else if (beat_taken && stale != 8'd0) begin
-      stale <= stale - 8'd1;
+    end else begin
+      stale <= stale_next;
     end
   end
 
