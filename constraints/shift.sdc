@@ -1,0 +1,114 @@
+# Scan shift mode of rmsc, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# hclk
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Test mode on, which holds the reset synchronizers released
+set_case_analysis 1 [get_ports scan_mode]
+# Chains shifting, with every clock gate open through its test enable
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so their delays take 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Functional ports keep the budgets of the functional mode, which the 10 ns
+# shift clock meets with room.
+
+# Pixel input
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 445 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {pix_valid pix_data[*]}]
+set_output_delay {*}$core_outside -max 445 [get_ports pix_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports pix_ready]
+
+# Bayer output
+set_input_delay {*}$core_outside -max 355 [get_ports bay_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports bay_ready]
+set_output_delay {*}$core_outside -max 355 [get_ports {bay_valid bay_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {bay_valid bay_data[*]}]
+
+# AXI4 read
+set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] axi_rlast}]
+set axi_outputs [get_ports {axi_arvalid axi_araddr[*] axi_arlen[*] axi_rready}]
+set_input_delay {*}$core_outside -max 490 $axi_inputs
+set_input_delay {*}$core_outside -min 0 $axi_inputs
+set_output_delay {*}$core_outside -max 490 $axi_outputs
+set_output_delay {*}$core_outside -min 0 $axi_outputs
+
+# AHB-Lite and interrupt
+set hclk_outside [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$hclk_outside -max 1100 $ahb_inputs
+set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_output_delay {*}$hclk_outside -max 1100 $ahb_outputs
+set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+
+# Scan ports
+# The tester's budget, against each chain's clock. Chain 0 holds the hclk
+# registers.
+set core_chains {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set core_scan_in [get_ports [lmap i $core_chains {format "scan_in\[%d\]" $i}]]
+set core_scan_out [get_ports [lmap i $core_chains {format "scan_out\[%d\]" $i}]]
+set_input_delay {*}$core_outside -max 2000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 2000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$hclk_outside -max 2000 [get_ports scan_in[0]]
+set_input_delay {*}$hclk_outside -min 0 [get_ports scan_in[0]]
+set_output_delay {*}$hclk_outside -max 2000 [get_ports scan_out[0]]
+set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[0]]
+
+# Reset inputs
+# The synchronizers still shift, and their wires keep the bounds of the
+# functional mode. The input delay of 0 gives the port an arrival for the
+# bound to start from.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n aresetn}]
+# Wire from core_rst_n and aresetn to their first stages
+set_max_delay 300 -ignore_clock_latency -from [get_ports {core_rst_n aresetn}]
+# An asynchronous reset has no hold relation to the clock
+set_false_path -hold -from [get_ports {core_rst_n aresetn}]
+set_input_delay -clock hclk 0 [get_ports hresetn]
+# Wire from hresetn to its first stage
+set_max_delay 300 -ignore_clock_latency -from [get_ports hresetn]
+# An asynchronous reset has no hold relation to the clock
+set_false_path -hold -from [get_ports hresetn]
+
+# Synchronizers between hclk and core_clk
+# Same bound as in the functional mode.
+set first_stages [get_pins -of_objects [get_cells -hierarchical {*stage_reg[0]*}] -filter "name == D"]
+# Levels from hclk into core_clk synchronizers
+set_max_delay 300 -ignore_clock_latency -from [get_clocks hclk] -to $first_stages
+# Levels from core_clk into hclk synchronizers
+set_max_delay 300 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+
+# Bundles between hclk and core_clk
+# The bounds of the functional mode, and no hold check on a crossing.
+# Configuration bundle, at the functional bound
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# No hold check from hclk to core_clk
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# Status and vector bundles, at the functional bound
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# No hold check from core_clk to hclk
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,0 +1,43 @@
+# Detailed route, fill and supply connections
+
+set input 5_1_global_route.odb
+source flow/open.tcl
+source flow/settings.tcl
+
+if {![grt::have_routes]} {
+  error "detail_route: $input has no global routes"
+}
+
+# Route
+# The thread count is pinned by the session's -threads, so a run gives the
+# same wires on any machine load.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
+  -output_drc $build/5_route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $top_signal_layer \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set markers 0
+set report [open $build/5_route_drc.rpt r]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "detail_route drc_markers $markers"
+
+# Fill
+# Fill cells carry only the supply rails, so they go in after routing.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+
+# Supplies of the fill cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+write_db $build/5_route.odb
+puts "detail_route done, $markers markers"

@@ -1,0 +1,34 @@
+# Timing of the final database in one mode, at the slow and fast corners
+
+set corners {slow fast}
+set input 6_final.odb
+source flow/open.tcl
+source flow/settings.tcl
+source flow/stage_report.tcl
+
+set mode $::env(MODE)
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+foreach corner $corners {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+# In shift mode the clock gates have their test enable held at 1, and
+# OpenSTA then passes no clock through them, so the gated registers are
+# unclocked here. signoff times them, so only the functional mode is held
+# to check_setup.
+if {$mode eq "func"} {
+  check_constraints
+}
+
+report_stage "final $mode"
+
+set reports $build/timing_$mode
+file mkdir $reports
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/hold_$corner.rpt
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$corner.rpt
+}
+report_clock_skew > $reports/skew.rpt

@@ -1,0 +1,76 @@
+# Kit views and the design of the previous stage
+
+set platform /opt/orfs/flow/platforms/asap7
+set build $::env(BUILD)
+set_thread_count $::env(NUM_CORES)
+
+# The kit's SIMPLE libraries carry a timing group on an output pin.
+suppress_message STA 1212
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+
+# Timing views
+# Placement stages time the slow corner alone. The fakerams have one typical
+# view, which serves every corner with the SDC's derate.
+if {![info exists corners]} {
+  set corners {slow}
+}
+set corner_tag {slow SS fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_tag $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+      set name asap7sc7p5t_[string map [list % ${vt}_${tag}_nldm] $group]
+      read_liberty -corner $corner $platform/lib/NLDM/$name
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+}
+
+# Design
+# The floorplan starts from the netlist, every later stage from the database
+# that the stage before it wrote.
+if {$input eq "netlist"} {
+  read_verilog $build/1_synth.v
+  link_design rmsc
+} else {
+  read_db $build/$input
+}
+
+# Cells the flow never adds
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFL* SDFL* ICGx*DC*}
+
+# Parasitic estimates
+source $platform/setRC.tcl
+
+# Constraints
+# Any warning while the SDC is read, such as a name that matches nothing,
+# stops the stage.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $log line]} {
+    error "constraints: $line"
+  }
+}
+
+# Timing set-up check
+# An unconstrained endpoint, an unclocked register, a loop or a clock that
+# reaches a register twice stops the stage.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set log [string trim [utl::teeStringEnd]]
+  if {$log ne ""} {
+    error "check_setup found problems"
+  }
+}
