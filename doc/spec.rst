@@ -462,3 +462,36 @@ macros                 4,560 um2    six 16.72 x 42 um and one 8.36 x 42 um
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay cancels and only the skew at the port registers (at most 30
 ps) remains.
+
+Floorplan
+=========
+
+The core is a 1.5:1 rectangle sized for 48% utilization by the standard
+cells after synthesis with scan and the seven macros. The first synthesis
+(run 2 in the run records) gave 11,547 um2 of cells, 1,603 um2 more for the
+scan flops and 4,565 um2 of macros, so the core is 234.90 x 156.60 um (36,785
+um2) and the die 238.14 x 158.76 um. That is far above the plan's 28,000 um2,
+because the design has 80,127 cells and 21,991 flops instead of the
+planned 50,000 and 15,000. Most of the difference is in the window, whose
+slot registers need an inverter each, since the scan flop has only an
+inverted output. The matcher count stays at eight, as the design review
+decided, and the planned size follows the count.
+
+The macros follow the data flow. The four stripe macros stand in two columns
+of two at the west edge with their pins facing east, the long column against
+the edge and the short column beside it, with a channel between them for the
+pixel writer and the tracker's read-back. The window starts just east of the
+short column and fills the middle, with the matchers and best select east of
+it. The vector macro sits on the south edge below best select. The two tile
+macros sit on the north edge above the infill with their pins facing each
+other across a channel that holds the AXI write path, and the merge,
+infill and remosaic lie towards the east edge. The AHB registers and the
+crossings are in the south-west corner. Pins follow the interface
+document's edges.
+
+M7 runs vertically, and every third M7 track (1,241 of 3,721) is blocked in
+the block for the top level's buses. The abstract leaves those tracks open.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps (over the macros, whose supplies are on M4), via
+stacks through M7 off the reserved tracks, and M8 and M9 straps with the
+block's supply pins on M9.

@@ -15,7 +15,7 @@ How the bench works
 
 The bench drives ``core_clk`` at the period given by ``+period_ns`` and
 ``hclk`` at 2.5 ns, starting 0.707 ns later so that the two clocks slide
-through every relative phase. It plays four parts around the design:
+through every relative phase. It plays five parts around the design:
 
 ===============  ==============================================================
 part             behaviour
@@ -32,10 +32,15 @@ AXI slave        returns the previous frame from the address formula of the
 AHB master       writes each frame's registers (CTRL last), reads results,
                  and runs transfers back to back with pipelined address and
                  data phases
+other AHB slave  is selected whenever the engine is not, and answers each
+                 transfer with OKAY after a set number of wait states (none
+                 unless a run asks for them) and IDLE at once
 ===============  ==============================================================
 
-The bus has one slave, so HREADY is the engine's HREADYOUT, held high while
-``hresetn`` is low as an AHB-Lite interconnect leaves it. The AXI slave
+HREADY comes from the slave of the current data phase. For the engine's
+data phases it is the engine's HREADYOUT, held high while ``hresetn`` is low
+as an AHB-Lite interconnect leaves it (not in scan mode, where the AHB side
+is not in reset). The AXI slave
 checks every read address: ARLEN is 31, the address is a
 multiple of 512, no burst crosses 4 KB, and ARVALID with its address is held
 until ARREADY. The AHB master checks that a register access takes no wait
@@ -102,7 +107,8 @@ plusargs                       what it checks                                   
                                is offered with ``pix_ready`` high, and a burst is      second
                                outstanding on a slow fabric (one burst at a time,      review 4
                                latency 150 to 200 cycles); the fresh case's first
-                               word is offered from the fourth reset edge on;
+                               word is offered from the fourth reset edge on and
+                               must not be taken before CTRL.ENABLE is written 1;
                                bit-exact
 ``+test=axi_reset``            ``aresetn`` alone in the middle of a burst with         R3, R4, R7,
                                ``axi_rready`` high; the case continues and the bands   second
@@ -117,7 +123,10 @@ plusargs                       what it checks                                   
                                the seven combinations of the three resets, asserted    second
                                0 to 52 ns after a MERGE write in steps of 0.25 ns      review 4,
                                (more than a whole configuration handshake), each       5, 6
-                               core reset alone once output runs; MERGE must read
+                               core reset alone once output runs; every step with
+                               a core reset writes CTRL.ENABLE 0 first, and no
+                               input word may be taken after it until ENABLE is
+                               written 1 again; MERGE must read
                                its reset value after an AHB reset and the
                                written value otherwise, and input must resume;
                                VECTOR reads with the core held in reset and with a
@@ -125,16 +134,25 @@ plusargs                       what it checks                                   
                                ERROR, and a VECTOR read cut by ``hresetn`` must not
                                block the next one; then all resets together and
                                case ``resets`` bit-exact
-``+test=registers``            reset values, write and read-back with reserved bits,   R8
+``+test=registers``            reset values, write and read-back with reserved bits,   R4, R8
                                PREV_BASE and PREV_STRIDE low bits, two-cycle ERROR
                                for unused addresses, bad sizes, misalignment and
                                writes to ID, RATIO, FRAME_COUNT and VECTOR, with no
                                change; an unselected transfer ignored; case
-                               ``registers`` bit-exact, all 256 vectors read back,
-                               then W1C of each STATUS bit and ``irq``
+                               ``registers`` (a stripe of 17 bands) bit-exact, all
+                               256 vectors read back, then W1C of each STATUS bit
+                               and ``irq``; then writes and reads with ``hresetn``
+                               low in scan mode (``scan_en`` low), which must keep
+                               the registers; then 16 AHB resets, each followed
+                               from its rising edge by 0 to 7 transfers to the
+                               other slave (with 0 or 1 wait states) and a write
+                               and read of IRQ_ENABLE, which puts the write in
+                               each cycle around the release
 ``+test=limits``               case ``limits`` bit-exact and its vectors read back     R5, second
                                (offsets 0 and 127 at the stripe edges, ties, ratio     review 1
-                               at 0 and 1024, saturated sites, first frame)
+                               at 0 and 1024, saturated sites, first frame); the
+                               flat band's output is the same for any offset, so
+                               only its vectors show which tied offset won
 ``+test=errors``               case ``errors`` (wrong tags, one SLVERR) bit-exact,     second
                                STATUS with TAG_ERROR and READ_ERROR                    review 1
 =============================  ======================================================  ==========
@@ -175,6 +193,38 @@ file                   use in the bench
 The bench fails a case whose files disagree on the number of words or that
 has no frame.
 
+Mutants
+=======
+
+The sign-off command's mutant draw is caught by these runs at 28 of 30 in
+the draw over all modules and 19 of 20 in the control draw. Three mutants
+survive, and we found no input that shows them at the ports:
+
+=============================================  =============================================
+mutant                                         why no run catches it
+=============================================  =============================================
+``rmsc_pix_in``: ``band_info_count`` counts    The count only holds back the window's
+up every cycle (the push term stuck at 1)      block 0 start and the input at a band start.
+                                               A band's descriptor is pushed before its
+                                               first word is written, and at most three
+                                               are pending, so the wrong count costs a
+                                               cycle or a few at a band start, which the
+                                               three block credits hide. The workload
+                                               keeps 1000 sites per 1000 cycles with it.
+``rmsc_pix_in``: ``!engine_margin[9]`` stuck   The read-back issues only while the write
+at 1 in ``engine_issue``                       count is ahead, so the margin never goes
+                                               negative, and the writes cannot lead by 512
+                                               words, because long row r+1 waits for short
+                                               row r, which needs all of row r read back.
+``rmsc_axi_port``: ``!stale_pending`` stuck    After a burst left waiting at a core reset
+at 0 in ``request_ready``                      is accepted, the next burst may be issued
+                                               one cycle before its stale beats are
+                                               counted. Beats return in order and the
+                                               stale count still drops exactly that
+                                               burst's 32, so only the next ARVALID moves
+                                               earlier, which the specification allows.
+=============================================  =============================================
+
 What is not checked
 ===================
 
@@ -189,4 +239,8 @@ What is not checked
   shows as wrong output data, since every address gives different data.
 - Metastability. Simulation resolves every crossing cleanly, so the reset
   sweep shows ordering faults and not synchronizer faults.
-- Scan shift, ``scan_out`` and any matcher count other than eight.
+- Scan shift, ``scan_out`` and any matcher count other than eight. Scan mode
+  is run only with ``scan_en`` low, in ``registers``.
+- AHB transfers whose address phase falls while ``hresetn`` is low. A master
+  in reset issues IDLE, and the bench forces HREADY high then, which would
+  let a transfer held for the release be replaced by the next address phase.
