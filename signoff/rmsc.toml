@@ -172,3 +172,10 @@ from = ["hresetn"]
 to = ["u_ahb_reset.stage_reg"]
 modes = ["func"]
 reason = "asynchronous AHB reset, synchronized for assertion and release"
+
+# The project's own checks, each seen to fail on a planted fault
+[[fault]]
+name = "ahb_error_reset"
+patch = "tests/faults/ahb_error_reset.patch"
+command = "bash tests/xprop/run.sh"
+says = "XPROP FAIL"
