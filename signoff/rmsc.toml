@@ -3,10 +3,14 @@ include = "signoff/rmsc.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder can be moved, for a trial run on another copy of the flow
+[vars]
+build = "build/rmsc"
+
 [files]
-synth = "build/rmsc/1_synth.v"
-odb = "build/rmsc/6_final.odb"
-gds = "build/rmsc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
