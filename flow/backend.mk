@@ -7,7 +7,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-.PHONY: cts route final gds timing views signoff
+.PHONY: cts route eco final gds timing views signoff
 
 # Clock trees
 $(BUILD)/cts.sum: $(BUILD)/4_4_detail_place.odb flow/cts.tcl constraints/func.sdc $(BACKEND)
@@ -22,7 +22,11 @@ $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraint
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
 $(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(BACKEND)
 
-route: $(BUILD)/5_3_eco.odb
+route: $(BUILD)/5_route.odb
+
+# The ECO is run by hand for now: its Vt swaps leave some nets without
+# wires, and the stage stops on that, so the final stage reads 5_route.odb.
+eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sum
 	$(call stage,global_route)
@@ -34,7 +38,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(call stage,eco)
 
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.sum: $(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON)
+$(BUILD)/final.sum: $(BUILD)/5_route.odb flow/final.tcl $(COMMON)
 
 final: $(BUILD)/6_final.odb
 

@@ -14,19 +14,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# Scan enable tree
-# The SDC holds scan_en and scan_mode by case analysis, so the placement
-# repair left their nets unbuffered (scan_en alone has 22,000 loads). They
-# are freed for one repair_design here and held again when the SDC is read
-# after the tree.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+# Tie cells
+# repair_design leaves constant nets alone, and one TIELO in the window
+# drives 100 pins with 1 ns of slew. Each load gets a tie cell of its own
+# beside it, legalized with the tree buffers below.
+set block [ord::get_db_block]
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && $master ni $tie_masters} {
+    lappend tie_masters $master
+  }
+}
+foreach master $tie_masters {
+  repair_tie_fanout -separation 0.5 $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]
+}
 
 # Macro clock pins off the tree
 # The tree builder would give the seven macros a tree of their own, clocked
 # well before the registers. They come off core_clk here and are hung on the
 # register tree below.
-set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -52,6 +59,7 @@ clock_tree_synthesis \
 # Leaf nets of the ungated core_clk tree
 # Walk down from the port through tree buffers only, so a net behind a clock
 # gate is never chosen. A leaf net is one that reaches a register clock pin.
+# The tree builder's dummy loads are buffers with no output net.
 set leaves {}
 set front [list [[$block findBTerm core_clk] getNet]]
 while {[llength $front]} {
@@ -62,7 +70,10 @@ while {[llength $front]} {
       if {![$load isInputSignal]} continue
       set master [[$load getInst] getMaster]
       if {[string match BUF* [$master getName]]} {
-        lappend next [[[$load getInst] findITerm Y] getNet]
+        set output [[[$load getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
       } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
         set leaf 1
       }
@@ -204,7 +215,10 @@ proc register_leaves {root} {
         if {![$load isInputSignal]} continue
         set master [[$load getInst] getMaster]
         if {[string match BUF* [$master getName]]} {
-          lappend next [[[$load getInst] findITerm Y] getNet]
+          set output [[[$load getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
         } elseif {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
           incr registers
         }
@@ -292,5 +306,8 @@ estimate_parasitics -placement
 report_stage "cts"
 report_clock_skew
 report_cts
+
+# Supplies of the tree and repair buffers
+global_connect
 
 write_db $build/4_5_cts.odb

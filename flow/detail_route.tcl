@@ -14,8 +14,6 @@ if {![grt::have_routes]} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build/5_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_signal_layer \
   -droute_end_iter 64 \
   -verbose 1
 
@@ -31,12 +29,10 @@ puts "detail_route drc_markers $markers"
 
 # Fill
 # Fill cells carry only the supply rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Supplies of the fill cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 write_db $build/5_route.odb

@@ -62,4 +62,7 @@ estimate_parasitics -global_routing
 report_stage "global_route"
 check_placement -verbose
 
+# Supplies of the repair buffers
+global_connect
+
 write_db $build/5_1_global_route.odb

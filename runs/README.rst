@@ -41,3 +41,53 @@ that decided something.
      - n/a
      - 17,947 with macros
      - ``place_run1_run2.rst``
+   * - tree 1
+     - 029cc45
+     - clock tree (global route stopped)
+     - +2.4
+     - 0
+     - -84.7
+     - stopped
+     - n/a
+     - 14,613
+     - ``tree_run1_run2.rst``
+   * - tree 2
+     - 029cc45
+     - detailed route, stopped at fill
+     - +5.0
+     - 0
+     - +4.7
+     - 0
+     - 2
+     - 14,760
+     - ``tree_run1_run2.rst``
+   * - tree 3
+     - 029cc45
+     - clock tree, before repair (stopped)
+     - -92.5
+     - -774
+     - -91.9
+     - n/a
+     - n/a
+     - 13,801
+     - ``tree_run3_run4.rst``
+   * - tree 4
+     - 029cc45
+     - clock tree
+     - -26.3
+     - -118
+     - -28.1
+     - n/a
+     - n/a
+     - 14,691
+     - ``tree_run3_run4.rst``
+   * - route 5
+     - df1107e
+     - GDS and views (ECO not applied)
+     - -5.8
+     - -9.6
+     - -1.3
+     - 0
+     - 2
+     - 14,670
+     - ``route_run5.rst``
