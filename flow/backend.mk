@@ -99,3 +99,10 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing vie
 	$(OPENROAD) scripts/check_layout.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_reserved_tracks.py $(BUILD)/6_final.gds $(BUILD)/6_final.def flow/settings.tcl || status=1; \
 	exit $$status
+
+# Tracker paths, the one measured result that the specification asks for
+tracker: $(BUILD)/tracker_paths.rpt
+
+$(BUILD)/tracker_paths.rpt: $(BUILD)/6_final.odb flow/tracker_report.tcl constraints/func.sdc
+	$(OPENROAD) flow/tracker_report.tcl > $(BUILD)/tracker_report.log 2>&1 || (tail -n 30 $(BUILD)/tracker_report.log; exit 1)
+	@grep '^tracker_wns_ps' $(BUILD)/tracker_report.log
