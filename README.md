@@ -8,7 +8,7 @@ current color sites and the previous output frame (fetched over AXI4), and
 sends RAW16 Bayer. It is one flat ASAP7 block at 1.125 GHz with an AHB-Lite
 control port at 400 MHz, about 80,000 cells and seven fakeram macros.
 
-<img src="runs/placement_run2.png" width="480" alt="placed block, run 2">
+<img src="runs/layout_route5.png" width="480" alt="routed block, route run 5">
 
 The documents are in `doc/`: the specification with the floorplan and
 clocking (`spec.rst`), the interface (`interface.rst`), the design review
@@ -17,26 +17,31 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-fea611d (RTL, bench and placement) unless a row says otherwise.
+The design is **not signed off**. The RTL, bench and placement figures come
+from commit fea611d. The routed figures come from route run 5 (RTL of commit
+df1107e, unchanged since), made before the sign-off configuration of commit
+9ebd378. The open items stand in `signoff/pending`.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps | WNS -0.1 ps after placement, ideal clocks (place run 2) | open until routed |
-| hclk | 2.5 ns | WNS +862 ps after placement (place run 2) | open until routed |
-| tracker loop, single cycle, no exception | 889 ps | +319 ps slack after placement, 2 LVT and 10 SLVT cells on the worst path (place run 2) | open until routed |
+| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup WNS -5.8 ps on 2 endpoints after routing (route run 5) | open |
+| hold at SS and FF | 0 ps | -0.5 ps slow, -1.3 ps fast on 4 endpoints (route run 5) | open |
+| hclk | 2.5 ns | setup WNS +822 ps after routing (route run 5) | met |
+| tracker loop in one cycle, no exception | 889 ps | +305.6 ps after routing, 3 LVT and 9 SLVT cells on the worst path (`runs/tracker_route5.txt`) | met |
 | throughput | 990 sites per 1000 cycles | 1000 (bench, workload run) | met on the RTL |
-| bench bit-exact against the model | all runs | 12 of 12 runs pass on the RTL | met on the RTL |
+| bench bit-exact against the model | all runs | 12 of 12 runs on the RTL, and on both netlists from four start states (gatesim) | met |
 | coverage | 90% lines and branches | 99.5% lines, 99.3% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
-| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, die 238.14 x 158.76 um, 48.2% | met at placement |
-| SLVT share | at most 35% of cells | 13.6% after placement | open until routed |
+| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, die 238.14 x 158.76 um, 48.2% after synthesis with scan | met |
+| SLVT share | at most 35% of cells | 11.8% after routing (route run 5) | met |
+| port-register skew | 30 ps | within 19.2 ps of the mean (route run 5) | met |
+| DRC, LVS | clean | LVS clean, DRC clean in the kit's deck; the router's check shows 2 M4 spacing markers | open |
+| reserved M7 tracks | one in three free | 1,241 of 3,721 blocked in the block and open in the abstract | met |
 | static IR drop | 3% per rail | not yet measured | open |
-| DRC, LVS, routing | clean | not yet routed in the project flow | open |
 
-What is open is listed in `signoff/pending` once the first whole sign-off run
-has been made. The design is flat, so there is one level and no flat-timing
-script across a hierarchy.
+The design is flat, so there is one level and no flat-timing script across a
+hierarchy. RTL freeze is not yet declared: the sign-off run still calls for
+one RTL change (see `signoff/pending`).
 
 ## Tools
 
