@@ -378,7 +378,11 @@ frame or the next.
 Status events (``TAG_ERROR``, ``READ_ERROR``, ``FRAME_DONE``), the current
 ratio and the frame count are sent back the same way. A bundle is held in
 transfer registers without reset, loaded only while request and synchronized
-acknowledge are both low, so a reset on either side never tears it.
+acknowledge are both low, so a reset on either side never tears it. That
+rule alone leaves one case open: a side that is reset while its request is up
+but not yet seen could load a new bundle while the other side still captures
+the old one. So the hclk side loads nothing while its reset is asserted, and
+the core side waits 15 cycles after its reset before it loads a bundle.
 
 Clocks, resets and modes
 ========================
@@ -396,14 +400,14 @@ flop resets synchronously at the same edge. Ready outputs are registered and
 cleared by that same synchronized reset, so they fall at the edge that resets
 the logic behind them. A clock gate is forced on while its domain is in reset.
 
-=========== ======== ==============================================  ==========
-reset        clock    what it clears                                  minimum
-=========== ======== ==============================================  ==========
-core_rst_n   core_clk the datapath, tracker, stripe and tile state,   4 core_clk
-                      the core side of both crossings
-aresetn      core_clk the AXI port: outstanding bursts and beats      4 core_clk
-hresetn      hclk     the AHB slave and registers                     4 hclk
-=========== ======== ==============================================  ==========
+============  ========  ==============================================  ==========
+reset         clock     what it clears                                  minimum
+============  ========  ==============================================  ==========
+core_rst_n    core_clk  the datapath, tracker, stripe and tile state,   4 core_clk
+                        the core side of both crossings
+aresetn       core_clk  the AXI port: outstanding bursts and beats      4 core_clk
+hresetn       hclk      the AHB slave and registers                     4 hclk
+============  ========  ==============================================  ==========
 
 The minimum is the two synchronizer stages, one edge for the synchronous
 reset and one cycle of margin.
