@@ -91,3 +91,13 @@ that decided something.
      - 2
      - 14,670
      - ``route_run5.rst``
+   * - sign-off 5
+     - df1107e
+     - whole sign-off on route run 5
+     - -5.8
+     - -9.6
+     - -0.8
+     - 0
+     - 2
+     - 14,671
+     - ``signoff_run5.rst``

@@ -19,8 +19,9 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 The design is **not signed off**. The RTL, bench and placement figures come
 from commit fea611d. The routed figures come from route run 5 (RTL of commit
-df1107e, unchanged since), made before the sign-off configuration of commit
-9ebd378. The open items stand in `signoff/pending`.
+df1107e, unchanged since), and its whole sign-off run (`runs/signoff_run5.rst`) passed 25 checks and
+failed rtl, routing, slack, electrical and record. The open items stand in
+`signoff/pending`.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -35,9 +36,9 @@ df1107e, unchanged since), made before the sign-off configuration of commit
 | outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, die 238.14 x 158.76 um, 48.2% after synthesis with scan | met |
 | SLVT share | at most 35% of cells | 11.8% after routing (route run 5) | met |
 | port-register skew | 30 ps | within 19.2 ps of the mean (route run 5) | met |
-| DRC, LVS | clean | LVS clean, DRC clean in the kit's deck; the router's check shows 2 M4 spacing markers | open |
+| DRC, LVS | clean | DRC and LVS pass; the router's check shows 2 M4 spacing markers (sign-off of route run 5) | open |
 | reserved M7 tracks | one in three free | 1,241 of 3,721 blocked in the block and open in the abstract | met |
-| static IR drop | 3% per rail | not yet measured | open |
+| static IR drop | 3% per rail | 1.97%, an estimate on typical-only SRAM views (sign-off of route run 5) | met |
 
 The design is flat, so there is one level and no flat-timing script across a
 hierarchy. RTL freeze is not yet declared: the sign-off run still calls for
