@@ -24,8 +24,6 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(BACKE
 
 route: $(BUILD)/5_route.odb
 
-# The ECO is run by hand for now: its Vt swaps leave some nets without
-# wires, and the stage stops on that, so the final stage reads 5_route.odb.
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sum
@@ -38,7 +36,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(call stage,eco)
 
 # Final database, DEF, netlist and parasitics
-$(BUILD)/final.sum: $(BUILD)/5_route.odb flow/final.tcl $(COMMON)
+$(BUILD)/final.sum: $(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON)
 
 final: $(BUILD)/6_final.odb
 

@@ -1,9 +1,10 @@
 # Timing ECO on the routed database, by Vt swaps only
 
-# A round with new buffers and a detailed route crashed in the router
-# (checkConnectivity break). Vt flavours differ only in their implant
-# layers, so a swap keeps every wire. The stage always starts from
-# 5_route.odb and writes it through unchanged when nothing fails.
+# Vt flavours differ only in their implant layers, so a swap keeps every
+# wire. The swaps are chosen in a timing session and then applied to a fresh
+# copy of 5_route.odb, since in the timing session the global router drops
+# the wires of swapped cells' nets. The stage writes 5_route.odb through
+# unchanged when nothing fails.
 
 set corners {slow fast}
 set input 5_route.odb
@@ -38,10 +39,17 @@ if {[worst max] >= 0 && [worst min] >= 0} {
   exit
 }
 
+# Masters before the round
+set db [ord::get_db]
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # A swap marks the cell's nets dirty for the global router, which crashes
 # unless its routes are loaded, so the round opens an incremental global
-# route. That still drops the wires of some swapped cells' nets (20 in run
-# 5), so the stage fails below rather than hand on an open database.
+# route.
 global_route -start_incremental
 
 # Setup
@@ -55,7 +63,6 @@ if {[worst max] < 0} {
 # the next slower flavour (SLVT to LVT to RVT) if that leaves setup no worse
 # than before, and the swap is undone otherwise.
 set slower {SL L L R}
-set db [ord::get_db]
 set setup_floor [expr {min(0.0, [worst max])}]
 
 # The candidates of every failing path are read before the first swap,
@@ -98,9 +105,45 @@ puts "eco hold_vt_swaps $swapped"
 
 report_stage "eco after"
 
+# Swap list
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "eco: the round added $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before $name]} {
+    lappend swaps $name $master
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+  error "eco: the round removed cells"
+}
+set list_file [open $build/eco_swaps.txt w]
+foreach {name master} $swaps {
+  puts $list_file "$name [dict get $masters_before $name] $master"
+}
+close $list_file
+puts "eco swaps [expr {[llength $swaps] / 2}]"
+
+# Swaps on a fresh copy
+# A database of its own has no global router attached, so its wires stay.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/$input
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+  set inst [$routed_block findInst $name]
+  set new_master [$routed findMaster $master]
+  if {$inst eq "NULL" || $new_master eq "NULL"} {
+    error "eco: cannot swap $name to $master"
+  }
+  $inst swapMaster $new_master
+}
+
 # Nets that lost their wires
 set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$routed_block getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
     incr open_nets
@@ -109,4 +152,4 @@ foreach net [[ord::get_db_block] getNets] {
 if {$open_nets} {
   error "eco: $open_nets nets lost their wires"
 }
-write_db $build/5_3_eco.odb
+odb::write_db $routed $build/5_3_eco.odb

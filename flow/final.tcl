@@ -1,6 +1,6 @@
 # Final database, DEF, netlist and parasitics
 
-set input 5_route.odb
+set input 5_3_eco.odb
 source flow/open.tcl
 source flow/settings.tcl
 

@@ -32,12 +32,11 @@ foreach inst [$block getInsts] {
 }
 
 # Core and die
-# The core height is a whole number of row pairs, so that a width of 1.5
-# times it is also a whole number of sites.
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set pair [expr {2 * $row_height}]
-set core_height [expr {$pair * round(sqrt($core_area / $aspect_ratio) / $pair)}]
-set core_width [expr {$core_height * $aspect_ratio}]
+set synthesized_utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($synthesized_utilization - $utilization) > 0.01} {
+  error [format "floorplan: the netlist fills %.1f%% of the frozen core, not %.0f%%" \
+    [expr {100 * $synthesized_utilization}] [expr {100 * $utilization}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_x0 $core_margin_x
@@ -56,7 +55,7 @@ foreach {name value} [list \
     macros_um2 $macro_area core_um2 [expr {$core_width * $core_height}] \
     core_width_um $core_width core_height_um $core_height \
     die_width_um $die_width die_height_um $die_height \
-    utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]] {
+    utilization $synthesized_utilization] {
   puts $report [format "%-20s %.3f" $name $value]
   puts [format "floorplan %-20s %.3f" $name $value]
 }
@@ -104,12 +103,18 @@ set macro_height 42.0
 # Stripe macros
 # Two columns against the west edge with their pins facing east: long
 # against the edge, short beside it, and the pixel writer in the channel.
+# The two macros of a column stand a small gap apart, since abutting ones
+# broke M4 spacing at the upper macro's lowest pin.
 set short_x [expr {$core_x0 + $macro_width + $stripe_channel}]
-foreach inst $long_macros index {1 2} {
-  place_at $inst $core_x0 [expr {$core_y1 - $index * $macro_height}] MY
+set stripe_y {}
+foreach index {1 2} {
+  lappend stripe_y [expr {$core_y1 - $index * $macro_height - ($index - 1) * $stripe_gap}]
 }
-foreach inst $short_macros index {1 2} {
-  place_at $inst $short_x [expr {$core_y1 - $index * $macro_height}] MY
+foreach inst $long_macros y $stripe_y {
+  place_at $inst $core_x0 $y MY
+}
+foreach inst $short_macros y $stripe_y {
+  place_at $inst $short_x $y MY
 }
 
 # Tile macros
@@ -188,7 +193,7 @@ suppress_message PPL 70
 
 # Pixel input beside the writer channel, resets below it, AHB in the
 # south-west corner
-set channel_bottom [expr {$core_y1 - 2 * $macro_height}]
+set channel_bottom [lindex $stripe_y 1]
 place_edge [get_ports {pix_valid pix_ready pix_data[*]}] west [expr {$channel_bottom + 6.0}] 0.384
 place_edge [get_ports {core_rst_n aresetn}] west [expr {$channel_bottom - 4.0}] 0.96
 place_edge [get_ports {hclk hresetn}] west [expr {$core_y0 + 26.0}] 0.96

@@ -47,8 +47,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -setup -repair_tns 100 -setup_margin 15
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -1,15 +1,21 @@
 # Flow settings by stage, read by the stages and by the floorplan check
 
 # Floorplan
+# The outline is frozen with the RTL. It is the 1.5:1 core that gives 48%
+# utilization for the synthesized cells with scan and the macros, and the
+# floorplan stage stops if the netlist no longer fits it within a point.
 set utilization 0.48
 set aspect_ratio 1.5
 set row_height 0.27
 set site_width 0.054
+set core_width 234.90
+set core_height 156.60
 set core_margin_y 1.08
 set core_margin_x [expr {$core_margin_y * $aspect_ratio}]
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set stripe_channel 12.96
+set stripe_gap 1.08
 set tile_channel 16.2
 set narrow_channel 10.0
 set scan_growth {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

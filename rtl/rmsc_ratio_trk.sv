@@ -30,7 +30,8 @@ module rmsc_ratio_trk
   logic                site_stage_valid;
   logic                load_stage;
   logic [10:0]         load_stage_value;
-  logic [14:0]         difference_plus_one;
+  logic [13:0]         difference_plus_one;
+  logic [14:0]         extended_difference;
   logic [LOG_BITS-1:0] short_stage;
   logic [14:0]         eight_ratio;
   logic [14:0]         inverted_ratio;
@@ -47,7 +48,9 @@ module rmsc_ratio_trk
 
   // Site stage
   // We register d + 1 rather than d, so that d - R - 1 + 1 needs no carry-in
-  // inside the loop.
+  // inside the loop. Its range, -4094 to 4096, needs 14 bits, and the loop
+  // extends the sign, since a second sign register would be merged away by
+  // synthesis.
   rmsc_icg u_site_gate (
     .clk_in      (clk),
     .enable      (site_valid),
@@ -57,7 +60,7 @@ module rmsc_ratio_trk
   );
 
   always_ff @(posedge gated_clk) begin
-    difference_plus_one <= {3'd0, long_log} - {3'd0, short_log} + 15'd1;
+    difference_plus_one <= {2'd0, long_log} - {2'd0, short_log} + 14'd1;
     short_stage         <= short_log;
   end
 
@@ -80,12 +83,13 @@ module rmsc_ratio_trk
   // Ratio update loop
   // floor((d + 7R) / 8) is formed as (d + 1) + 8R + ~R, which is d + 7R in
   // 15-bit two's complement, then shifted right by three.
+  assign extended_difference = {difference_plus_one[13], difference_plus_one};
   assign eight_ratio    = {1'b0, ratio, 3'd0};
   assign inverted_ratio = ~{4'd0, ratio};
 
-  assign save_sum   = difference_plus_one ^ eight_ratio ^ inverted_ratio;
-  assign save_carry = {(difference_plus_one[13:0] & eight_ratio[13:0])
-                     | (difference_plus_one[13:0] & inverted_ratio[13:0])
+  assign save_sum   = extended_difference ^ eight_ratio ^ inverted_ratio;
+  assign save_carry = {(extended_difference[13:0] & eight_ratio[13:0])
+                     | (extended_difference[13:0] & inverted_ratio[13:0])
                      | (eight_ratio[13:0] & inverted_ratio[13:0]), 1'b0};
   assign total      = save_sum + save_carry;
   assign quotient   = total[14:3];

@@ -158,7 +158,7 @@ module rmsc_window
   logic                                 bus_valid;
   logic                                 bus_first;
   logic                                 bus_last;
-  logic [7:0]                           bus_offset_base;
+  logic [4:0]                           bus_step;
   logic [MATCHERS-1:0]                  bus_candidate_valid;
   logic [3:0][GROUP-1:0][LOG_BITS-1:0]  bus_short;
   logic                                 long_clock;
@@ -168,12 +168,13 @@ module rmsc_window
   logic                                 delay_valid;
   logic                                 delay_first;
   logic                                 delay_last;
-  logic [7:0]                           delay_offset_base;
+  logic [4:0]                           delay_step;
   logic [3:0][GROUP-1:0][LOG_BITS-1:0]  delay_short;
   logic                                 update_clock;
   logic                                 update_valid;
   logic                                 update_first;
   logic                                 update_last;
+  logic [4:0]                           update_step;
   logic [7:0]                           update_offset_base;
   logic [3:0][GROUP-1:0][LOG_BITS-1:0]  update_short;
   logic                                 result_valid;
@@ -549,7 +550,7 @@ module rmsc_window
     bus_short           <= selected_short;
     bus_first           <= step_onehot[0];
     bus_last            <= last_step;
-    bus_offset_base     <= offset_base;
+    bus_step            <= step_count;
     bus_candidate_valid <= candidate_valid;
   end
 
@@ -578,7 +579,7 @@ module rmsc_window
     delay_short       <= bus_short;
     delay_first       <= bus_first;
     delay_last        <= bus_last;
-    delay_offset_base <= bus_offset_base;
+    delay_step        <= bus_step;
   end
 
   rmsc_icg u_update_gate (
@@ -593,8 +594,12 @@ module rmsc_window
     update_short       <= delay_short;
     update_first       <= delay_first;
     update_last        <= delay_last;
-    update_offset_base <= delay_offset_base;
+    update_step        <= delay_step;
   end
+
+  // The step count is carried rather than the offset base, whose low bits
+  // are constant for a power-of-two matcher count.
+  assign update_offset_base = 8'(MATCHERS) * {3'd0, update_step};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

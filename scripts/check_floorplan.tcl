@@ -22,6 +22,8 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
+set frozen_width $core_width
+set frozen_height $core_height
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_x0 [microns [$core xMin]]
@@ -34,6 +36,8 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 
 # Outline
+check core_frozen [expr {abs($core_width - $frozen_width) < 0.001 && abs($core_height - $frozen_height) < 0.001}] \
+  [format "%.2f x %.2f um against %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 check core_aspect [expr {abs($core_width / $core_height - $aspect_ratio) < 0.001}] \
   [format "%.2f x %.2f um" $core_width $core_height]
 check die_aspect [expr {abs($die_width / $die_height - $aspect_ratio) < 0.001}] \
@@ -91,6 +95,8 @@ foreach {role pattern master edge orients} $roles {
 }
 set inside 1
 set overlaps 0
+set close 0
+set gap [expr {[ord::microns_to_dbu $stripe_gap] - 1}]
 foreach a $macros {
   set box [$a getBBox]
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
@@ -102,10 +108,15 @@ foreach a $macros {
         [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
       incr overlaps
     }
+    if {$a ne $b && [$box xMin] < [$other xMax] + $gap && [$other xMin] < [$box xMax] + $gap &&
+        [$box yMin] < [$other yMax] + $gap && [$other yMin] < [$box yMax] + $gap} {
+      incr close
+    }
   }
 }
 check macros_legal [expr {$inside && $overlaps == 0 && [llength $macros] == 7}] \
   "[llength $macros] macros, all inside the die: $inside, overlaps: [expr {$overlaps / 2}]"
+check macros_apart [expr {$close == 0}] "[expr {$close / 2}] pairs of macros closer than $stripe_gap um"
 
 # Keep-outs
 # No row may reach into a macro's halo, and every narrow channel is blocked.

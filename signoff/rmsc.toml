@@ -183,10 +183,3 @@ name = "ahb_error_reset"
 patch = "tests/faults/ahb_error_reset.patch"
 command = "bash tests/xprop/run.sh"
 says = "XPROP FAIL"
-
-# Bits 14 and 13 of the tracker's registered difference both hold its sign,
-# so synthesis keeps one register for the two. The ratio that reads them
-# rests on the random runs.
-[[retimed]]
-registers = ["u_pix_in.u_tracker.difference_plus_one"]
-reason = "synthesis merges the two sign bits of the registered difference into one register"
