@@ -471,27 +471,26 @@ Floorplan
 =========
 
 The core is a 1.5:1 rectangle sized for 48% utilization by the standard
-cells after synthesis with scan and the seven macros. The first synthesis
-(run 2 in the run records) gave 11,547 um2 of cells, 1,603 um2 more for the
-scan flops and 4,565 um2 of macros, so the core is 234.90 x 156.60 um (36,785
-um2) and the die 238.14 x 158.76 um. That is far above the plan's 28,000 um2,
-because the design has 80,127 cells and 21,991 flops instead of the
-planned 50,000 and 15,000. Most of the difference is in the window, whose
-slot registers need an inverter each, since the scan flop has only an
-inverted output. The matcher count stays at eight, as the design review
-decided, and the planned size follows the count.
+cells after synthesis with scan and the seven macros. The outline is frozen
+with the RTL (see *RTL freeze*) at a core of 234.90 x 156.60 um (36,785 um2)
+and a die of 238.14 x 158.76 um (37,807 um2). That is far above the plan's
+28,000 um2, because the design has about 80,000 cells and 21,991 flops
+instead of the planned 50,000 and 15,000. Most of the difference is in the
+window, whose slot registers need an inverter each, since the scan flop has
+only an inverted output. The matcher count stays at eight, as the design
+review decided, and the planned size follows the count.
 
 The macros follow the data flow. The four stripe macros stand in two columns
-of two at the west edge with their pins facing east, the long column against
-the edge and the short column beside it, with a channel between them for the
-pixel writer and the tracker's read-back. The window starts just east of the
-short column and fills the middle, with the matchers and best select east of
-it. The vector macro sits on the south edge below best select. The two tile
-macros sit on the north edge above the infill with their pins facing each
-other across a channel that holds the AXI write path, and the merge,
-infill and remosaic lie towards the east edge. The AHB registers and the
-crossings are in the south-west corner. Pins follow the interface
-document's edges.
+of two at the west edge, 1.08 um apart within a column, with their pins
+facing east, the long column against the edge and the short column beside
+it, with a channel between them for the pixel writer and the tracker's read-
+back. The window starts just east of the short column and fills the middle,
+with the matchers and best select east of it. The vector macro sits on the
+south edge below best select. The two tile macros sit on the north edge
+above the infill with their pins facing each other across a channel that
+holds the AXI write path, and the merge, infill and remosaic lie towards the
+east edge. The AHB registers and the crossings are in the south-west corner.
+Pins follow the interface document's edges.
 
 M7 runs vertically, and every third M7 track (1,241 of 3,721) is blocked in
 the block for the top level's buses. The abstract leaves those tracks open.
@@ -499,3 +498,24 @@ Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
 rails, M5 and M6 straps (over the macros, whose supplies are on M4), via
 stacks through M7 off the reserved tracks, and M8 and M9 straps with the
 block's supply pins on M9.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ed7e6cd. Its synthesis at the slow corner gives
+79,912 cells with 21,991 flops and the areas below, which fill 48.1% of the
+frozen core.
+
+==========================  ===========
+item                        area (um2)
+==========================  ===========
+standard cells              11,521.9
+scan flops over plain ones  1,603.1
+seven macros                4,564.6
+total                       17,689.6
+==========================  ===========
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and the change and its reason are recorded in the run records.
+The floorplan stage stops if the netlist no longer fills the frozen core to
+within one point of 48%.

@@ -196,9 +196,10 @@ has no frame.
 Mutants
 =======
 
-The sign-off command's mutant draw is caught by these runs at 28 of 30 in
-the draw over all modules and 19 of 20 in the control draw. Three mutants
-survive, and we found no input that shows them at the ports:
+The sign-off command's mutant draw on the frozen RTL (commit ed7e6cd) is
+caught by these runs at 28 of 30 in the draw over all modules and 19 of 20
+in the control draw. Three mutants survive, and we found no input that shows
+them at the ports:
 
 =============================================  =============================================
 mutant                                         why no run catches it
