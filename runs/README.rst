@@ -101,3 +101,23 @@ that decided something.
      - 2
      - 14,671
      - ``signoff_run5.rst``
+   * - run 6
+     - ed7e6cd
+     - make signoff from a clean checkout
+     - +26.0
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 15,051
+     - ``signoff_run6.rst``
+   * - run 7
+     - ed7e6cd
+     - make signoff from the ECO stage of run 6, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 15,051
+     - ``signoff_run6.rst``

@@ -8,7 +8,7 @@ current color sites and the previous output frame (fetched over AXI4), and
 sends RAW16 Bayer. It is one flat ASAP7 block at 1.125 GHz with an AHB-Lite
 control port at 400 MHz, about 80,000 cells and seven fakeram macros.
 
-<img src="runs/layout_route5.png" width="480" alt="routed block, route run 5">
+<img src="runs/layout_run6.png" width="480" alt="routed block, run 6">
 
 The documents are in `doc/`: the specification with the floorplan and
 clocking (`spec.rst`), the interface (`interface.rst`), the design review
@@ -17,32 +17,51 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL, bench and placement figures come
-from commit fea611d. The routed figures come from route run 5 (RTL of commit
-df1107e, unchanged since), and its whole sign-off run (`runs/signoff_run5.rst`) passed 25 checks and
-failed rtl, routing, slack, electrical and record. The open items stand in
-`signoff/pending`.
+The design is **signed off** at its level: run 7 ended with SIGNOFF PASS (29 checks passed, none open, and lock, frozen, antenna, rebuilt and levels not applicable), and the project's own checks passed. One target of the architecture stays open, the 30 ps of port-register skew, which the sign-off command judges at 5% of the period (see the table).
+
+The RTL is frozen at commit ed7e6cd (see the specification, *RTL freeze*).
+Synthesis with scan gives 79,912 cells and 21,991 flops in 17,690 um2 with
+the macros, which fill 48.1% of the frozen core of 234.90 x 156.60 um. The
+die is 238.14 x 158.76 um (37,807 um2). A later RTL change needs a reason
+from a report, a review finding or a failing test.
+
+The figures below come from run 7, which is `make signoff` on a clean
+checkout of commit da4962b (RTL of ed7e6cd), recorded in
+`runs/signoff_run6.rst`.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup WNS -5.8 ps on 2 endpoints after routing (route run 5) | open |
-| hold at SS and FF | 0 ps | -0.5 ps slow, -1.3 ps fast on 4 endpoints (route run 5) | open |
-| hclk | 2.5 ns | setup WNS +822 ps after routing (route run 5) | met |
-| tracker loop in one cycle, no exception | 889 ps | +305.6 ps after routing, 3 LVT and 9 SLVT cells on the worst path (`runs/tracker_route5.txt`) | met |
-| throughput | 990 sites per 1000 cycles | 1000 (bench, workload run) | met on the RTL |
+| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup WNS +26.0 ps | met |
+| hold at SS and FF | 0 ps | +8.3 ps at SS, +0.13 ps at FF, both modes | met |
+| hclk | 2.5 ns | met at every corner | met |
+| tracker loop in one cycle, no exception | 889 ps | +316.4 ps after routing, 1 LVT, 3 RVT and 8 SLVT cells on the worst path (`runs/tracker_run7.txt`) | met |
+| throughput | 990 sites per 1000 cycles | 1000 (bench, workload run) | met |
 | bench bit-exact against the model | all runs | 12 of 12 runs on the RTL, and on both netlists from four start states (gatesim) | met |
 | coverage | 90% lines and branches | 99.5% lines, 99.3% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
-| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, die 238.14 x 158.76 um, 48.2% after synthesis with scan | met |
-| SLVT share | at most 35% of cells | 11.8% after routing (route run 5) | met |
-| port-register skew | 30 ps | within 19.2 ps of the mean (route run 5) | met |
-| DRC, LVS | clean | DRC and LVS pass; the router's check shows 2 M4 spacing markers (sign-off of route run 5) | open |
-| reserved M7 tracks | one in three free | 1,241 of 3,721 blocked in the block and open in the abstract | met |
-| static IR drop | 3% per rail | 1.97%, an estimate on typical-only SRAM views (sign-off of route run 5) | met |
+| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, 48.1% after synthesis with scan, 53.7% after routing | met |
+| SLVT share | at most 35% of cells | 11.1% after routing | met |
+| register clock-pin slew at TT | 60 ps | 59.5 ps, on the leaf that the ECO stage moved to SLVT | met |
+| port-register skew | 30 ps | 35.7 ps at SS, 27.7 at TT, 25.3 at FF, from the mean arrival; the sign-off limit is 44.45 ps | open at SS |
+| DRC, LVS | clean | DRC and LVS pass, 0 router markers | met |
+| reserved M7 tracks | one in three free | 1,241 of 3,721 blocked in the block, open in the abstract, no signal wire on them in the GDS | met |
+| static IR drop | 3% per rail | 1.95%, an estimate on typical-only SRAM views | met |
+| power on the workload | none given | 73.0 mW, an estimate on typical-only SRAM views | n/a |
 
-The design is flat, so there is one level and no flat-timing script across a
-hierarchy. RTL freeze is not yet declared: the sign-off run still calls for
-one RTL change (see `signoff/pending`).
+The design is flat, so there is one level and no flat-timing script across
+a hierarchy. The SDC sets no clock-path slew limit, so the project's layout
+check has no clock-slew item, and the sign-off command's own register
+clock-pin slew check stands. `signoff/pending` is empty, and `runs/signoff.csv` holds the figures of
+the run with `--record` on run 6, which run 7 matched within 2%. The lock
+check does not apply in a checkout outside the project's own folder, and CI
+runs it.
+
+The port-register skew target of the architecture is tighter than the
+sign-off limit and is missed at the slow corner by 5.7 ps. The register
+that sets it, a matcher's update-stage register on a port path, is clocked
+36 ps after the mean, and a tree that balances the port registers alone
+would need a new clock-tree run. The clock slew margin is 0.5 ps, and power
+and IR drop are estimates, since the fakeram macros have typical views only.
 
 ## Tools
 
