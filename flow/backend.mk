@@ -10,7 +10,7 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 .PHONY: cts route eco final gds timing views signoff
 
 # Clock trees
-$(BUILD)/cts.sum: $(BUILD)/4_4_detail_place.odb flow/cts.tcl constraints/func.sdc $(BACKEND)
+$(BUILD)/cts.sum: $(BUILD)/4_4_detail_place.odb flow/cts.tcl flow/port_balance.tcl flow/scan_reorder.tcl constraints/func.sdc $(BACKEND)
 
 cts: $(BUILD)/4_5_cts.odb
 
@@ -20,7 +20,7 @@ $(BUILD)/4_5_cts.odb: $(BUILD)/cts.sum
 # Routing
 $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraints/func.sdc $(BACKEND)
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/clock_slew.tcl constraints/func.sdc $(BACKEND)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(BACKEND)
 
 route: $(BUILD)/5_route.odb
 
@@ -67,40 +67,116 @@ $(BUILD)/timing_%/skew.rpt: $(BUILD)/6_final.odb flow/final_timing.tcl constrain
 	@grep '^final $*' $(BUILD)/timing_$*.log
 
 # Hand-off views
-# Each timing model is written in a session with its corner alone.
+# The constraints of each mode are written with the sign-off helper resolved,
+# and each timing model in a session with its corner alone. The check of the
+# views runs last.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/rmsc.lef $(VIEWS)/rmsc_slow.lib $(VIEWS)/rmsc_fast.lib $(BUILD)/6_final.gds
+VIEW_MODELS := $(foreach model,func_ss func_tt func_ff shift_ss,$(VIEWS)/rmsc_$(model).lib)
+
+views: $(VIEWS)/rmsc.lef $(VIEWS)/rmsc_func.sdc $(VIEWS)/rmsc_shift.sdc $(VIEW_MODELS) $(BUILD)/6_final.gds scripts/check_views.py
 	cp $(BUILD)/6_final.gds $(VIEWS)/rmsc.gds
 	cp $(BUILD)/6_final.v $(VIEWS)/rmsc.v
-	cp $(BUILD)/6_final_slow.spef $(VIEWS)/rmsc_slow.spef
-	cp $(BUILD)/6_final_fast.spef $(VIEWS)/rmsc_fast.spef
-	cp constraints/func.sdc $(VIEWS)/rmsc_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/rmsc_shift.sdc
+	cp $(BUILD)/6_final_slow.spef $(VIEWS)/rmsc_ss.spef
+	cp $(BUILD)/6_final_typ.spef $(VIEWS)/rmsc_tt.spef
+	cp $(BUILD)/6_final_fast.spef $(VIEWS)/rmsc_ff.spef
+	$(PYTHON_EXE) scripts/check_views.py flow/settings.tcl doc/interface.rst $(VIEWS)/rmsc.lef $(VIEWS)/rmsc.v $(VIEW_MODELS)
 
-$(VIEWS)/rmsc.lef: $(BUILD)/6_final.odb flow/views.tcl flow/settings.tcl scripts/check_abstract.py
+$(VIEWS)/rmsc.lef: $(BUILD)/6_final.odb flow/views.tcl scripts/check_abstract.py $(COMMON)
 	@echo "stage views abstract"
 	@VIEW=abstract $(OPENROAD) flow/views.tcl > $(BUILD)/views_abstract.log 2>&1 || (tail -n 30 $(BUILD)/views_abstract.log; exit 1)
 	$(PYTHON_EXE) scripts/check_abstract.py $@ $(BUILD)/6_final.def flow/settings.tcl || (rm -f $@; exit 1)
 
-$(VIEWS)/rmsc_%.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/func.sdc
+$(VIEWS)/rmsc_%.sdc: $(BUILD)/6_final.odb flow/views.tcl constraints/%.sdc $(COMMON)
 	@echo "stage views $*"
 	@VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -n 30 $(BUILD)/views_$*.log; exit 1)
+
+$(VIEWS)/rmsc_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(VIEWS)/rmsc_func.sdc $(VIEWS)/rmsc_shift.sdc $(COMMON)
+	@echo "stage views $*"
+	@VIEW=$* $(OPENROAD) flow/views.tcl > $(BUILD)/views_$*.log 2>&1 || (tail -n 30 $(BUILD)/views_$*.log; exit 1)
+
+# Clock trees by mode and corner
+# Insertion delay, port-register skew and register clock-pin slew, in a
+# session for each mode and corner. A port-register skew over the limit in
+# flow/settings.tcl fails its report.
+CLOCK_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(BUILD)/clocks/$(mode)_$(corner).txt))
+
+.PHONY: clocks
+clocks: $(CLOCK_REPORTS)
+
+$(BUILD)/clocks/%.txt: $(BUILD)/6_final.odb scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)
+	@echo "stage clocks $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) scripts/clock_report.tcl \
+		> $(BUILD)/clocks_$*.log 2>&1 || (grep -E '^(func|shift) ' $(BUILD)/clocks_$*.log; tail -n 3 $(BUILD)/clocks_$*.log; exit 1)
+	@grep -E '^(func|shift) .*(port_skew|pin_slew)' $@
 
 # Sign-off
 # The command and the project's own checks all run, and the target fails
 # if any of them failed.
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing views
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing views tracker
 	@status=0; \
 	signoff run signoff/rmsc.toml || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	tests/xprop/run.sh || status=1; \
 	$(OPENROAD) scripts/check_layout.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_reserved_tracks.py $(BUILD)/6_final.gds $(BUILD)/6_final.def flow/settings.tcl || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 NUM_CORES=4 clocks || status=1; \
 	exit $$status
 
 # Tracker paths, the one measured result that the specification asks for
-tracker: $(BUILD)/tracker_paths.rpt
+# Setup is timed at the slow corner and hold at the fast one, each in a
+# session with its corner alone. A failing endpoint or an exception that
+# reaches a tracker register fails the target.
+.PHONY: tracker tracker-exception-test
+TRACKER := $(BUILD)/tracker
+TRACKER_INPUTS := $(BUILD)/6_final.odb flow/tracker_report.tcl constraints/func.sdc $(COMMON)
 
-$(BUILD)/tracker_paths.rpt: $(BUILD)/6_final.odb flow/tracker_report.tcl constraints/func.sdc
-	$(OPENROAD) flow/tracker_report.tcl > $(BUILD)/tracker_report.log 2>&1 || (tail -n 30 $(BUILD)/tracker_report.log; exit 1)
-	@grep '^tracker_wns_ps' $(BUILD)/tracker_report.log
+define tracker_report
+	@echo "stage tracker $(1)"
+	@mkdir -p $(TRACKER)
+	@CORNER=$(1) $(OPENROAD) flow/tracker_report.tcl > $(TRACKER)/$(1).log 2>&1 \
+		|| (grep '^tracker' $(TRACKER)/$(1).log; tail -n 5 $(TRACKER)/$(1).log; exit 1)
+	@grep '^tracker' $(TRACKER)/$(1).log
+endef
+
+tracker: $(TRACKER)/setup_slow.rpt $(TRACKER)/hold_fast.rpt
+
+$(TRACKER)/setup_slow.rpt: $(TRACKER_INPUTS)
+	$(call tracker_report,slow)
+
+$(TRACKER)/hold_fast.rpt: $(TRACKER_INPUTS)
+	$(call tracker_report,fast)
+
+# Exception check on a two-cycle ratio loop, which must fail on the
+# multicycle path and on nothing else
+tracker-exception-test: $(TRACKER_INPUTS) tests/tracker/multicycle.sdc
+	@echo "stage tracker exception test"
+	@mkdir -p $(TRACKER)/exception_test
+	@if CORNER=slow SDC=tests/tracker/multicycle.sdc REPORTS=$(TRACKER)/exception_test \
+		$(OPENROAD) flow/tracker_report.tcl > $(TRACKER)/exception_test/slow.log 2>&1; then \
+		echo "tracker exception test: the multicycle path was not found"; exit 1; fi
+	@grep '^tracker FAIL' $(TRACKER)/exception_test/slow.log
+	@grep -q '^tracker FAIL exception touches the tracker: set_multicycle_path' $(TRACKER)/exception_test/slow.log \
+		|| (echo "tracker exception test: failed for another reason"; tail -n 5 $(TRACKER)/exception_test/slow.log; exit 1)
+	@! grep '^tracker FAIL' $(TRACKER)/exception_test/slow.log | grep -qv 'touches the tracker: set_multicycle_path' \
+		|| (echo "tracker exception test: failed for another reason"; exit 1)
+	@echo "tracker exception test: the check failed on the multicycle path, as it must"
+
+# Pictures
+# The floorplan picture draws the final placement with the cells coloured by
+# unit, and the routed picture the metals of the GDS. Their titles name the
+# run, which is the build folder and commit unless given.
+PICTURE_RUN ?= $(BUILD) at $(shell git describe --always --dirty 2>/dev/null)
+
+.PHONY: picture
+picture: $(BUILD)/floorplan.png $(BUILD)/routed.png
+
+signoff: picture
+
+$(BUILD)/floorplan.png: $(BUILD)/6_final.odb flow/floorplan_image.tcl scripts/layout_image.py
+	@echo "stage picture floorplan"
+	@$(OPENROAD) flow/floorplan_image.tcl > $(BUILD)/floorplan_image.log 2>&1 || (tail -n 30 $(BUILD)/floorplan_image.log; exit 1)
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/floorplan_boxes.txt $@ --title "rmsc, $(PICTURE_RUN), final placement"
+
+$(BUILD)/routed.png: $(BUILD)/6_final.gds scripts/gds_image.py scripts/layout_image.py
+	@echo "stage picture routed"
+	$(PYTHON_EXE) scripts/gds_image.py $< $@ --title "rmsc, $(PICTURE_RUN), routed metals M2 to M9"

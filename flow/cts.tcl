@@ -9,9 +9,11 @@ source flow/stage_report.tcl
 read_constraints constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The platform's clock wire estimate is 51 ohm/um, while the tree runs on M5
-# at 19, so the tree is built and timed with M5's values.
-set_wire_rc -clock -layer M5
+# The platform's clock wire estimate is 51 ohm/um. The routed leaves of run 6
+# ran mostly on M2 and M3, and their register pins read up to 60 ps of slew
+# where the M5 estimate gave 40, so the tree is built and timed with M3's
+# values.
+set_wire_rc -clock -layer M3
 estimate_parasitics -placement
 
 # Tie cells
@@ -44,15 +46,16 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# The characterization slew keeps the clock pins under 60 ps at the typical
-# corner with the tree built at the slow one.
+# A leaf of at most 12 registers within 20 um keeps its routed wire short
+# enough for 60 ps at the typical corner. Run 6's leaves of 20 registers
+# within 40 um reached 60.6 ps there.
 configure_cts_characterization -max_slew 60
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 20 \
   -apply_ndr none \
   -repair_clock_nets
 
@@ -287,6 +290,28 @@ puts "cts stray_sinks_moved [expr {[llength $moves] / 2}] far_groups_buffered $b
 estimate_parasitics -placement
 set macro_clocks [lmap pin $macro_pins {get_pins "[[$pin getInst] getName]/clk"}]
 puts [format "cts macro_offset_ps %.1f" [expr {[mean_arrival $macro_clocks] - [mean_arrival $registers]}]]
+
+# Tree cells in one flavour
+# The builder's dummy loads come in every flavour and the clock gates from
+# synthesis in RVT. They move to LVT, the buffers' flavour, so that the
+# whole tree moves together across corners.
+set db [ord::get_db]
+set flavour_swaps 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match clkload* [$inst getName]] && ![string match ICG* $name]} continue
+  if {![regexp {^(.*_ASAP7_75t_)(R|SL)$} $name -> stem vt]} continue
+  $inst swapMaster [$db findMaster ${stem}L]
+  incr flavour_swaps
+}
+puts "cts tree_cells_moved_to_lvt $flavour_swaps"
+estimate_parasitics -placement
+
+# Scan chains in leaf order
+source flow/scan_reorder.tcl
+
+# Port registers
+source flow/port_balance.tcl
 
 # Constraints against the built tree
 # The port delays now take the register nearest the mean arrival as their

@@ -33,18 +33,7 @@ proc worst {side} {
   return $slack
 }
 
-# Register clock pins over the slew limit
-# The specification limits register clock-pin slew to 60 ps at the typical
-# corner. A leaf whose pins come within 3 ps of it gets a faster flavour of
-# its driver, since its slew is mostly wire.
-set ::env(CLOCK_SLEW_LIMIT) 57.0
-exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/clock_slew.tcl >@ stdout 2>@ stderr
-set list_file [open $build/clock_slew_drivers.txt]
-set slow_leaves [split [string trim [read $list_file]] "\n"]
-close $list_file
-puts "eco slow_clock_leaves [llength $slow_leaves]"
-
-if {[worst max] >= 0 && [worst min] >= 0 && [llength $slow_leaves] == 0} {
+if {[worst max] >= 0 && [worst min] >= 0} {
   write_db $build/5_3_eco.odb
   puts "eco no violations, database unchanged"
   exit
@@ -62,15 +51,6 @@ foreach inst [$block getInsts] {
 # unless its routes are loaded, so the round opens an incremental global
 # route.
 global_route -start_incremental
-
-# Clock leaf drivers
-set faster {R L L SL SL SL}
-foreach name $slow_leaves {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  set master [$inst getMaster]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem vt] || $vt eq "SL"} continue
-  $inst swapMaster [$db findMaster $stem[dict get $faster $vt]]
-}
 
 # Setup
 # Faster flavours of the cells on failing paths.

@@ -24,9 +24,12 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $build/6_final.v
 
 # Parasitics
-# The kit has one extraction rule set, so both corners get the same SPEF.
+# ASAP7 has one extraction rule set, so the slow, typical and fast SPEF are
+# the same extraction under three names.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final_slow.spef
-file copy -force $build/6_final_slow.spef $build/6_final_fast.spef
+foreach corner {typ fast} {
+  file copy -force $build/6_final_slow.spef $build/6_final_$corner.spef
+}
 file delete -force rmsc.totCap

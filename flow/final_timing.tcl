@@ -32,3 +32,23 @@ foreach corner $corners {
   report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$corner.rpt
 }
 report_clock_skew > $reports/skew.rpt
+
+# Worst paths by clock
+# Ten setup paths of each clock at the slow corner and ten hold paths at the
+# fast corner, in full and as one line each.
+set summary [open $reports/summary.txt w]
+foreach {check corner delay} {setup slow max hold fast min} {
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    report_checks -path_delay $delay -corner $corner -path_group $clock -group_path_count 10 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/${check}_${corner}_$clock.rpt
+    set ends [find_timing_paths -path_delay $delay -corner $corner -path_group $clock -group_path_count 10]
+    if {[llength $ends] == 0} {
+      error "no $check path of $clock at the $corner corner"
+    }
+    foreach end $ends {
+      puts $summary [format "%s %s %s %-8s %8.1f  %s -> %s" $mode $check $corner $clock [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+}
+close $summary

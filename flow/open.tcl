@@ -21,7 +21,7 @@ read_lef $platform/lef/fakeram7_256x32.lef
 if {![info exists corners]} {
   set corners {slow}
 }
-set corner_tag {slow SS fast FF}
+set corner_tag {slow SS typ TT fast FF}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]

@@ -27,6 +27,11 @@ set reserved_layer M7
 set reserved_every 3
 set reserved_first 0
 
+# Clock trees
+# Port registers stay within this much of their clock's mean arrival, at
+# every corner and in both modes.
+set port_skew_limit_ps 30.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -1,7 +1,42 @@
-# Hand-off views: the abstract, or the timing model at one corner
+# Hand-off views: the abstract, the constraints of a mode, or a timing model
 
 set view $::env(VIEW)
-set corners [expr {$view eq "abstract" ? {slow} : [list $view]}]
+if {![regexp {^(abstract|func|shift)(?:_(ss|tt|ff))?$} $view -> mode process] || ($mode eq "abstract" && $process ne "")} {
+  error "views: unknown view $view"
+}
+set process_corners {ss slow tt typ ff fast}
+if {$mode eq "abstract"} {
+  set corners {slow}
+} elseif {$process eq ""} {
+  set corners {slow typ fast}
+} else {
+  set corners [list [dict get $process_corners $process]]
+}
+
+# Clock gate condition
+# The kit's ICG has its rising CLK to GCLK arc under the condition
+# ENA + !ENA SE, which OpenSTA takes as false once the test enable is held at
+# 1, so in the shift mode no clock would pass the gates. The views read copies
+# of the sequential libraries without that condition, as sign-off does.
+rename read_liberty read_kit_liberty
+proc read_liberty {args} {
+  set path [lindex $args end]
+  if {[string match "*_SEQ_*" [file tail $path]]} {
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    if {[regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
+      error "views: no clock gate condition in $path"
+    }
+    set path $::env(BUILD)/views_[file tail $path]
+    set file [open $path.[pid] w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $path.[pid] $path
+  }
+  read_kit_liberty {*}[lreplace $args end end $path]
+}
+
 set input 6_final.odb
 source flow/open.tcl
 source flow/settings.tcl
@@ -9,8 +44,8 @@ source flow/settings.tcl
 set views $build/views
 file mkdir $views
 
-if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views/rmsc_bloated.lef
+if {$mode eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $build/rmsc_bloated.lef
 
   # Reserved M7 tracks
   # The bloated abstract covers all of M7. Its M7 obstruction is replaced by
@@ -37,7 +72,7 @@ if {$view eq "abstract"} {
     lappend strips [format "     RECT  %.3f 0 %.3f %.3f ;" $left $width $height]
   }
 
-  set file [open $views/rmsc_bloated.lef r]
+  set file [open $build/rmsc_bloated.lef r]
   set text [read $file]
   close $file
   set pattern "(\n    LAYER $reserved_layer ;\n)\[^\n\]*RECT\[^\n\]*\n"
@@ -51,11 +86,63 @@ if {$view eq "abstract"} {
   exit
 }
 
+if {$process eq ""} {
+  # Constraints of the mode
+  # The committed SDC takes its port budgets from the sign-off helper's
+  # at_mean_arrival, which the top level does not have. Each call is replaced
+  # by the register that it picks on the final layout with SS, TT and FF
+  # loaded, and the clocks are propagated as the helper propagates them.
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_final_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+
+  set file [open constraints/$mode.sdc r]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set text [lindex $lines 0]
+  append text "\n# Written by the views stage from constraints/$mode.sdc on the final layout."
+  append text "\n# Each at_mean_arrival of the sign-off helper is replaced by the register"
+  append text "\n# that it picks with SS, TT and FF loaded, where sign-off picks one at each"
+  append text "\n# corner alone. The file needs no helper, and its reference pins are the"
+  append text "\n# block's own registers, so it goes with the final netlist.\n"
+  set resolved 0
+  foreach line [lrange $lines 1 end] {
+    if {[string match "source /opt/signoff/*" $line]} continue
+    while {[regexp {\[at_mean_arrival (\S+)\]} $line call clock]} {
+      lassign [at_mean_arrival $clock] - name - pin
+      if {$pin eq ""} {
+        error "views: $clock has no propagated arrival on the final layout"
+      }
+      set words "\[list -clock $name -reference_pin \[get_pins {[get_full_name $pin]}\]\]"
+      set line [string map [list $call $words] $line]
+      set resolved 1
+    }
+    if {![string match "#*" [string trim $line]] && [regexp {mean_(clock_)?arrival|clock_arrival|/opt/signoff} $line word]} {
+      error "views: $word left in the constraints of $mode"
+    }
+    append text $line\n
+  }
+  if {$resolved} {
+    append text "\n# Clocks through the built tree, as the helper sets them\n"
+    append text "set_propagated_clock \[all_clocks\]\n"
+  }
+  regsub -all {\n{3,}} $text "\n\n" text
+  set file [open $views/rmsc_$mode.sdc w]
+  puts -nonewline $file $text
+  close $file
+  puts "views constraints $mode written"
+  exit
+}
+
 # Timing model
-# The model is written from a copy of the SDC without set_driving_cell, since
-# the clock port's driving cell would otherwise be counted into every arc.
-set input_file [open constraints/func.sdc r]
-set output_file [open $views/rmsc_views.sdc w]
+# The model is written from the mode's constraints view without
+# set_driving_cell, since the clock port's driving cell would otherwise be
+# counted into every arc. Reading the view in this session also shows that it
+# stands without the helper.
+set input_file [open $views/rmsc_$mode.sdc r]
+set output_file [open $build/views_$view.sdc w]
 while {[gets $input_file line] >= 0} {
   if {![string match "set_driving_cell *" $line]} {
     puts $output_file $line
@@ -64,8 +151,8 @@ while {[gets $input_file line] >= 0} {
 close $input_file
 close $output_file
 
-set ::clock_tree_built 1
-read_constraints $views/rmsc_views.sdc
-read_spef -corner $view $build/6_final_$view.spef
+set corner [lindex $corners 0]
+read_constraints $build/views_$view.sdc
+read_spef -corner $corner $build/6_final_$corner.spef
 write_timing_model -library_name rmsc_$view -cell_name rmsc $views/rmsc_$view.lib
 puts "views liberty $view written"
