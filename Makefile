@@ -30,7 +30,7 @@ ORFS_REPORTS := $(FLOW_BUILD)/reports/asap7/rmsc/base
 RTL := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
 COMMON := flow/open.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-physical ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-equiv ci-physical ci-flow check-floorplan clean FORCE
 all: place
 
 # Content stamps
@@ -121,16 +121,20 @@ check-floorplan: $(BUILD)/4_2_scan_chains.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # The checks that run on every landing: the model's own tests, the bench
-# with coverage and mutants on the RTL, the flow through global placement
-# with the early sign-off of its constraints, and the four-state simulation.
+# with coverage and mutants on the RTL, the equivalence proof of the mutant
+# that no test can catch, the flow through global placement with the early
+# sign-off of its constraints, and the four-state simulation.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-physical
+	$(MAKE) --no-print-directory -j 2 ci-function ci-equiv ci-physical
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
 
 ci-function: ci-model
 	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+ci-equiv:
+	bash tests/equiv/run.sh engine_margin
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

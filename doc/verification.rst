@@ -86,7 +86,7 @@ Runs
 
 Each run is one plusargs entry. The times are wall-clock seconds for one run
 of our Verilator build (two threads) on the RTL, measured when the runs were
-last made. All runs together take under 5 s.
+last made. All runs together take about 6 s, of which ``core_reset`` takes 1 s.
 
 =============================  ======================================================  ==========
 plusargs                       what it checks                                          findings
@@ -109,7 +109,8 @@ plusargs                       what it checks                                   
                                latency 150 to 200 cycles); the fresh case's first
                                word is offered from the fourth reset edge on and
                                must not be taken before CTRL.ENABLE is written 1;
-                               bit-exact
+                               bit-exact; then the band-start latency at eight
+                               start phases (see below)
 ``+test=axi_reset``            ``aresetn`` alone in the middle of a burst with         R3, R4, R7,
                                ``axi_rready`` high; the case continues and the bands   second
                                flagged by bit 21 must match ``bay_fallback.hex``       review 3, 4
@@ -168,6 +169,22 @@ longer than two cycles with the site where it ended, and each stretch longer
 than 16 cycles in which the engine held the input off, so that a low figure
 can be traced from the ports.
 
+Band-start latency
+------------------
+
+The specification gives the cost of a band start in cycles of the stream
+alone. After a core reset every band is refilled and takes about 1,177
+cycles, and once the input leads by 1.5 bands a band start costs no cycle.
+The engine holds no traffic after a core reset, so nothing but the input may
+move its timing at the ports. The end of ``core_reset`` tests this. It plays
+case ``resets`` eight times at full rate, each time after a core reset, with
+the first word offered 400 to 407 cycles after the reset, one cycle later at
+each start phase. Every phase must show the same latency from the first input
+word to the first output site and the same length for each band, and the run
+fails on any difference. On the RTL every phase gives a first site 1,133
+cycles after the first word and a second band of 1,177 cycles (``core_reset``
+run, which prints both figures).
+
 Case files
 ==========
 
@@ -196,35 +213,99 @@ has no frame.
 Mutants
 =======
 
-The sign-off command's mutant draw on the frozen RTL (commit ed7e6cd) is
-caught by these runs at 28 of 30 in the draw over all modules and 19 of 20
-in the control draw. Three mutants survive, and we found no input that shows
-them at the ports:
+The sign-off command's mutant draw on the frozen RTL (commit ed7e6cd) was
+caught by the bench at 28 of 30 in the draw over all modules and 19 of 20 in
+the control draw, with three survivors. Each now has a test or a proof:
 
-=============================================  =============================================
-mutant                                         why no run catches it
-=============================================  =============================================
-``rmsc_pix_in``: ``band_info_count`` counts    The count only holds back the window's
-up every cycle (the push term stuck at 1)      block 0 start and the input at a band start.
-                                               A band's descriptor is pushed before its
-                                               first word is written, and at most three
-                                               are pending, so the wrong count costs a
-                                               cycle or a few at a band start, which the
-                                               three block credits hide. The workload
-                                               keeps 1000 sites per 1000 cycles with it.
-``rmsc_pix_in``: ``!engine_margin[9]`` stuck   The read-back issues only while the write
-at 1 in ``engine_issue``                       count is ahead, so the margin never goes
-                                               negative, and the writes cannot lead by 512
-                                               words, because long row r+1 waits for short
-                                               row r, which needs all of row r read back.
-``rmsc_axi_port``: ``!stale_pending`` stuck    After a burst left waiting at a core reset
-at 0 in ``request_ready``                      is accepted, the next burst may be issued
-                                               one cycle before its stale beats are
-                                               counted. Beats return in order and the
-                                               stale count still drops exactly that
-                                               burst's 32, so only the next ARVALID moves
-                                               earlier, which the specification allows.
-=============================================  =============================================
+=============================================  ======================================  ==============================
+mutant                                         covered by                              result
+=============================================  ======================================  ==============================
+``rmsc_pix_in``: ``band_info_count`` counts    the band-start latency at eight start   caught, ``core_reset`` fails
+up every cycle (the push term stuck at 1)      phases in ``core_reset``
+``rmsc_pix_in``: ``!engine_margin[9]`` stuck   equivalence proof,                      proved equivalent,
+at 1 in ``engine_issue``                       ``bash tests/equiv/run.sh               ``EQUIV PASS engine_margin``
+                                               engine_margin`` (``make ci-equiv``)
+``rmsc_axi_port``: ``!stale_pending`` stuck    a report line in ``core_reset``         survives, the interface
+at 0 in ``request_ready``                                                              allows what it changes
+=============================================  ======================================  ==============================
+
+With the band-start check in place, the same draw is caught at 29 of 30 over
+all modules and 19 of 20 in control logic (``signoff run signoff/rmsc.toml
+--only mutants``). The descriptor count is now caught by ``core_reset``, and
+the other two still survive the draw. The sign-off command's own proof gives
+up on the read-back margin within its time limit on the whole design, so the
+draw counts it as a survivor although our proof below shows it equivalent.
+
+Descriptor count
+----------------
+
+The wrong count runs freely and wraps every eight cycles, so the first word
+of a band is held for it half of the time, for one to four cycles. With a full pipeline
+the three block credits hide that, which is why the draw's runs never saw it.
+After a core reset the first band waits for its own input, so the delay
+reaches the output, and it depends on the cycle in which the input starts.
+We applied the mutant by hand to a copy of the RTL and ran ``core_reset``.
+Start phases 0 to 3 gave the first site 1,133 cycles after the first word,
+and phases 4 to 7 gave 1,137, 1,136, 1,135 and 1,134 cycles, so the run ends
+in ``BENCH FAIL``. The RTL passes with 1,133 cycles at every phase.
+
+Read-back margin
+----------------
+
+This mutant changes nothing at any port, so it gets a proof instead of a
+test. It removes the sign check from the read-back issue of the pixel input,
+which matters only once the long words written lead the read-back by 512 or
+more. The proof runs on ``rmsc_pix_in`` alone, with every input but
+``scan_en`` free after a reset, and shows that the lead never reaches 512
+words. ``tests/equiv/run.sh`` patches a copy of the RTL with
+``tests/equiv/engine_margin.patch`` and runs two SymbiYosys jobs:
+
+=========  =====================================================================
+job        what it shows
+=========  =====================================================================
+``ports``  a miter of the RTL and the mutant, started from zeros and reset at
+           the first edge, has the same value on every output for 12 cycles
+           (bounded, Yices), which finds a mutant that changes the ports
+           early
+``proof``  by k-induction (8 solver steps, 4 cycles), nine invariants of the
+           RTL hold in every reachable state, and with them the mutated issue
+           expression equals the RTL's (``tests/equiv/engine_margin.sv``)
+=========  =====================================================================
+
+The invariants are in ``tests/equiv/rmsc_pix_in_invariants.sv``. They tie the
+write count, the read-back count, the write queue and the site pipeline to
+the pop position. Since the mutated expression equals the RTL's in every
+reachable state, the mutant takes the RTL's next state in every cycle and its
+outputs are the RTL's. The rest of the engine then sees the same inputs, so
+the ports of ``rmsc`` are the same as well. The proof models the clock gate
+cell as a flop on the falling edge, which loads the same enable as its latch
+because the proof's inputs change only at a rising edge, as they do behind
+the block's input registers. ``scan_en`` is held low, as in functional use.
+The pixel input has no sum wider than 16 bits, so Yices is safe here. The
+script takes about 90 s and ends with ``EQUIV PASS engine_margin`` or
+``EQUIV FAIL engine_margin``, and a job that is undecided or runs past its
+time limit is a failure. It fails on a mutant that changes the ports:
+``bash tests/equiv/run.sh engine_empty`` drops the empty-margin test instead,
+and the ``ports`` job finds the outputs apart at solver step 5, where the
+mutant issues a read-back right after the reset with nothing written.
+
+Stale beats
+-----------
+
+This mutant does change the ports. After a core reset that found a burst
+waiting for ARREADY, the RTL issues no new burst until that burst's 32
+beats have been taken and dropped, and the mutant issues the next one as
+soon as the held burst is accepted. The ``core_reset`` run prints the first
+read address after the reset: in cycle 1,745 with no beats of earlier bursts
+owed on the RTL, and in cycle 1,517 with 32 owed on the mutant. The beats
+return in order and the stale count still drops exactly those 32, so the
+output is bit-exact and even a little earlier. The interface document
+(*Requests that meet*, a core reset with bursts outstanding) only requires
+that nothing new is issued while the core is in reset, so both orders are
+correct and the bench has no rule to fail the mutant. It stays a survivor
+until the interface fixes the order, for example no new burst until the
+beats owed at the release have been taken, and the bench then checks it.
+A proof cannot stand in, since the ports differ.
 
 What is not checked
 ===================
@@ -245,3 +326,6 @@ What is not checked
 - AHB transfers whose address phase falls while ``hresetn`` is low. A master
   in reset issues IDLE, and the bench forces HREADY high then, which would
   let a transfer held for the release be replaced by the next address phase.
+- The cycle of the first read address after a core reset. The interface lets
+  it come while beats of the bursts from before the reset are still owed, so
+  ``core_reset`` reports it and does not check it.

@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Sequential equivalence of an RTL module and one mutant of it
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+name=${1:?usage: tests/equiv/run.sh MUTANT}
+out=${EQUIV_OUT:-build/equiv}/$name
+
+verdict() {
+  echo "EQUIV $1 $name"
+  [ "$1" = PASS ]
+}
+trap 'verdict FAIL' ERR
+
+# Each mutant has a patch of one RTL file and a bound check that compares
+# the mutated expression with the RTL's.
+patch=tests/equiv/$name.patch
+check=tests/equiv/$name.sv
+file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
+module=$(basename "$file" .sv)
+for f in "$check" "tests/equiv/${module}_miter.sv" "tests/equiv/${module}_invariants.sv"; do
+  if [ ! -f "$f" ]; then
+    echo "missing $f"
+    false
+  fi
+done
+
+rm -rf "$out"
+mkdir -p "$out/gold" "$out/mutant"
+cp -r rtl "$out/gold/"
+cp -r rtl "$out/mutant/"
+patch -s -d "$out/mutant" -p1 < "$patch"
+
+# Elaboration
+# Each copy is elaborated alone, since both define the same module names.
+# The RTL's own assertions are left out, and the gold copy carries the
+# invariants and the mutant check.
+for copy in gold mutant; do
+  extra=""
+  kept="select -assert-none t:\$check"
+  if [ "$copy" = gold ]; then
+    extra="tests/equiv/${module}_invariants.sv $check"
+    kept="select -assert-count 1 t:\$check c:u_mutant_check.* %i"
+  fi
+  rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
+  TMPDIR=/tmp yosys -q -l "$out/$copy.log" -p "
+    read_slang $out/$copy/rtl/rmsc_pkg.sv $rtl tests/equiv/icg_model.v $extra --top $module
+    hierarchy -top $module
+    proc
+    flatten
+    chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* %u %d
+    $kept
+    opt_clean
+    rename $module ${module}_$copy
+    write_rtlil $out/$copy.il
+  "
+done
+
+# Two jobs: a bounded search of the miter for a difference at the ports,
+# which finds a mutant that changes them early, and the unbounded proof by
+# induction that the mutated expression never differs from the RTL's. The
+# sums in the pixel input are 16 bits at most, so Yices is safe here.
+cat > "$out/equiv.sby" <<SBY
+[tasks]
+ports
+proof
+
+[options]
+ports: mode bmc
+ports: depth ${EQUIV_PORT_STEPS:-24}
+proof: mode prove
+proof: depth 8
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil gold.il
+read_rtlil mutant.il
+ports: read_verilog -formal -sv ${module}_miter.sv
+proof: read_verilog -formal -sv -DSINGLE ${module}_miter.sv
+prep -top ${module}_miter
+ports: chformal -remove ${module}_gold
+select -assert-min 1 t:\$check t:\$assert %u
+setundef -zero -init
+
+[files]
+$root/$out/gold.il
+$root/$out/mutant.il
+$root/tests/equiv/${module}_miter.sv
+SBY
+
+# A job that is undecided or times out fails.
+for task in ports proof; do
+  status=0
+  (cd "$out" && timeout "${EQUIV_SECONDS:-600}" sby -f equiv.sby "$task" > "$task.log" 2>&1) || status=$?
+  grep -h 'summary:\|DONE' "$out/$task.log" | tail -n 4
+  if [ "$status" -ne 0 ] || ! grep -q 'DONE (PASS' "$out/$task.log"; then
+    verdict FAIL
+    exit 1
+  fi
+done
+verdict PASS
