@@ -2,69 +2,301 @@
 Ionian-RMSC integration notes
 ==============================
 
-These notes are for the owner of the level above the block. The ports, the
-registers and what they do are in *Ionian-RMSC interface*, and the design in
-*Ionian-RMSC remosaic engine: specification*.
+Ionian-RMSC is one flat ASAP7 block, ``rmsc``, with seven fakeram macros
+inside, a 1.125 GHz ``core_clk`` and a 400 MHz ``hclk``. These notes are for
+the owner of the level above. The ports and registers are described in
+*Ionian-RMSC interface*, and the design in *Ionian-RMSC remosaic engine:
+specification*.
+
+Every measured figure here names the run that gave it. The figures come
+from run 7, the ``make signoff`` recorded in *Clean-checkout sign-off, runs
+6 and 7*, which ended with SIGNOFF PASS. Run 7 reran the flow from the ECO
+stage, so its placement, scan chains and routing are the ones built in
+run 6. The die is 238.14 x 158.76 um in run 7, with the origin at its
+lower-left corner.
 
 Hand-off views
 ==============
 
-``make views`` writes the hand-off set into ``build/rmsc/views``:
+``make views`` writes the hand-off set into ``build/rmsc/views``. The
+corners are the kit's SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+(0.77 V, 0 C).
 
-=====================  ====================================================
-file                   content
-=====================  ====================================================
-``rmsc.gds``           the block's layout, standard cells as instances and
-                       the fakeram macros as references
-``rmsc.lef``           abstract: outline, pins, obstructions on M1 to M7
-``rmsc_slow.lib``      timing model at the slow corner (SS, 0.63 V, 100 C)
-``rmsc_fast.lib``      timing model at the fast corner
-``rmsc.v``             final netlist with scan
-``rmsc_slow.spef``     parasitics of the final layout at each corner
-``rmsc_fast.spef``
-``rmsc_func.sdc``      constraints of each mode as used for sign-off
-``rmsc_shift.sdc``
-=====================  ====================================================
+======================  ==============================================  ========  ======
+file                    content                                         corner    mode
+======================  ==============================================  ========  ======
+``rmsc.gds``            layout of the block                             all       all
+``rmsc.lef``            abstract with pins, obstructions and the        all       all
+                        open M7 tracks
+``rmsc.v``              final netlist with the scan chains              all       all
+``rmsc_ss.spef``        parasitics of the final layout                  SS        all
+``rmsc_tt.spef``                                                        TT        all
+``rmsc_ff.spef``                                                        FF        all
+``rmsc_func.sdc``       constraints of the mode                         all       func
+``rmsc_shift.sdc``                                                      all       shift
+``rmsc_func_ss.lib``    timing model                                    SS        func
+``rmsc_func_tt.lib``                                                    TT        func
+``rmsc_func_ff.lib``                                                    FF        func
+``rmsc_shift_ss.lib``   timing model                                    SS        shift
+======================  ==============================================  ========  ======
 
-Each timing model is written in an OpenROAD session with its corner alone
-and from constraints without a driving cell on the clock ports, because with
-several corners loaded the fast model takes the slow clock-to-output and
-hides hold misses at the top level.
+The GDS holds the standard cells and wiring, and the seven macros only as
+empty cells named ``fakeram_256x64`` and ``fakeram7_256x32``, since the kit
+has no layout for them.
 
-The abstract obstructs M1 to M6 over the whole block and M7 everywhere but
-the reserved tracks. Every third M7 track is kept free of the block's own
-wiring and stays open in the abstract across the full height, so the top
-level can run its sensor and DMA buses over the block. ``scripts/check_abstract.py``
-fails the views if any reserved track is covered.
+ASAP7 has one extraction rule set, so the three SPEF files are one
+extraction under three names. In run 7 the wire capacitance was 70.02 pF at
+every corner.
 
-Clocks and budgets
-==================
+The committed constraints take their port budgets from the mean clock
+arrival through a procedure of the sign-off command. In the SDC views each
+such call is replaced by the register that it picks on the final layout, so
+they read without that procedure. Each timing model is written in a
+session with its corner alone, because with several corners loaded the fast
+model takes the slow clock-to-output and hides hold misses at the top level.
+It is written from its mode's constraints without ``set_driving_cell``, since the clock
+port's driving cell would otherwise be counted into every arc.
 
-``core_clk`` enters at the north-west corner and ``hclk`` on the west edge.
-The port budgets count from the mean clock arrival at the block's port
-registers, so the top level balances its clock to the block's insertion
-delay at the clock pins, as given in the run record of the routed run, and
-only the skew at the port registers (at most 30 ps) is left against the
-budgets.
+Run 7 wrote the earlier set. It had the func timing models at SS and FF
+(``rmsc_slow.lib`` and ``rmsc_fast.lib``) and the SPEF under the same two
+names. The TT model, the shift model and the TT SPEF were not written, and
+the SDC views were plain copies of the committed files.
 
-Every input and output is registered next to its pin, with two exceptions
-that the budgets include. ``bay_ready`` and ``axi_arready`` each pass one or
-two gates that choose whether the held output register reloads, so that a
-stream with registered valid and ready can still move one word a cycle. The
-AHB address phase is decoded straight from the pins into the response
-registers, within the 1,325 ps left of the ``hclk`` period.
+Pins
+====
 
-Power
-=====
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges, on whole tracks. Positions below are read from run 7's final
+DEF, with y for the west and east edges and x for the north and south edges.
 
-The block's supplies are VDD and VSS, with pins on M9. The specification's
-static IR-drop limit of 3% per rail is the block's share. Feed the straps
-from the top level's M9 grid over their whole length.
+======  ============================================  =====  ===================
+edge    ports                                         layer  position, run 7 (um)
+======  ============================================  =====  ===================
+west    ``ahb_*`` and ``irq`` (87 pins)               M4     y 5.100 to 25.740
+west    ``hclk``, ``hresetn``                         M4     y 27.084, 28.044
+west    ``aresetn``, ``core_rst_n``                   M4     y 68.604, 69.564
+west    ``pix_data[31:0]``, ``pix_ready``,            M4     y 78.588 to 91.260
+        ``pix_valid``
+east    ``bay_data[23:0]``, ``bay_ready``,            M4     y 74.364 to 84.012
+        ``bay_valid``
+north   ``core_clk``                                  M5     x 54.012
+north   ``axi_*`` (175 pins)                          M5     x 153.468 to 178.524
+south   ``scan_en``, ``scan_mode``                    M5     x 2.604, 3.564
+south   ``scan_in[15:0]``, ``scan_out[15:0]``         M5     x 8.460 to 229.644
+======  ============================================  =====  ===================
+
+The external delays that the block is signed off with count from the mean
+clock arrival at its registers (see *Clocks* below):
+
+=============  ===========  ====================
+interface      clock        outside the block
+=============  ===========  ====================
+pixel input    core_clk     445 ps
+Bayer output   core_clk     355 ps
+AXI4 read      core_clk     490 ps
+AHB-Lite       hclk         1.1 ns
+=============  ===========  ====================
+
+Every input and output is registered next to its pin, with three exceptions
+that the signed-off budgets already include. ``bay_ready`` and
+``axi_arready`` each pass one or two gates that choose whether the held
+output register reloads, so that a stream with registered valid and ready
+can still move one word a cycle. The AHB address phase is decoded straight
+from the pins into the response registers. ``axi_araddr[8:0]`` are always
+0, ``axi_arlen`` is always 31 and ``bay_data[23:22]`` are always 0. ARSIZE,
+ARBURST, ARID, ARLOCK, ARCACHE, ARPROT and ARQOS are not ports, so the top
+level drives their defaults.
+
+Clocks
+======
+
+The port budgets count from the mean clock arrival at the block's
+registers, which is the block's insertion delay. The top level balances its
+clock tree to that figure. In other words, it treats each clock pin of the
+block as a sink whose insertion delay is the mean arrival below, so that
+its own registers on the block's interfaces are clocked at the block's mean.
+Whatever the top level leaves between the two at a corner counts against
+the external delays above, like skew. The timing models count from the
+clock pins, so their arcs already contain the block's own tree.
+
+The table gives the mean arrival and the worst distance of a port register
+from that mean, at each corner, from run 7's sign-off clocks check. The
+shift mode gave the same figures.
+
+=========  ======  ====================  ========================  ===============
+clock      corner  mean arrival, run 7   port-register skew,       sign-off limit
+                   (balance target)      run 7
+=========  ======  ====================  ========================  ===============
+core_clk   SS      396.4 ps              35.7 ps                   44.45 ps
+core_clk   TT      286.8 ps              27.7 ps                   44.45 ps
+core_clk   FF      226.9 ps              25.3 ps                   44.45 ps
+hclk       SS      168.4 ps              8.3 ps                    125 ps
+hclk       TT      121.2 ps              7.5 ps                    125 ps
+hclk       FF      95.1 ps               7.3 ps                    125 ps
+=========  ======  ====================  ========================  ===============
+
+The sign-off limit is 5% of the functional period, and 500 ps in shift. The
+specification's target for the port-register skew is tighter, at most 30 ps
+(*Budgets and sizes*). Run 7 meets it for ``hclk`` at every corner and for
+``core_clk`` at TT and FF, but misses it for ``core_clk`` at SS with
+35.7 ps. The setup and hold checks of run 7 were made with each port
+register's real arrival, so the block meets its budgets with that skew.
+The worst register is a matcher's update-stage register on a port path,
+clocked 35.7 ps after the mean at SS.
+
+The two clocks are asynchronous to each other. In the functional mode
+``core_clk`` has a period of 889 ps and ``hclk`` 2.5 ns, and in shift both
+run at 10 ns.
 
 Resets
 ======
 
-The three resets are asynchronous inputs, each synchronized inside the
-block for assertion and release, and each must stay low for at least four
-cycles of its clock. They may be asserted in any order. In scan mode the
-synchronizers are held released.
+Each reset is an active-low input that passes through a two-flop
+synchronizer in its clock for both assertion and release. The synchronizer
+has no asynchronous reset of its own, so the reset's clock must run while
+the reset is low. The logic resets at the third rising edge that sees the
+input low, and leaves reset at the third edge after the input rises.
+
+============  ========  ==================================  ==============================
+reset         clock     minimum low time                    connect to
+============  ========  ==================================  ==============================
+core_rst_n    core_clk  4 cycles (3.56 ns in func)          the engine's reset
+aresetn       core_clk  4 cycles (3.56 ns in func)          the fabric's ARESETn, the same
+                                                            reset as the AXI slave's
+hresetn       hclk      4 cycles (10 ns in func)            the AHB bus reset
+============  ========  ==================================  ==============================
+
+The minimum covers the two synchronizer stages, one edge for the
+synchronous reset and one cycle of margin (specification, *Clocks, resets
+and modes*). At power-up, holding all three low together for four ``hclk``
+cycles covers all of them.
+
+The resets may be asserted and released in any order and at any time
+relative to each other. A reset of one domain alone has the effect that the
+specification gives, and the testbench runs all seven combinations of the
+three. Two cases need care at the top level:
+
+- ``ahb_hready`` must be high in at least one ``hclk`` cycle while
+  ``hresetn`` is low, because the address phase is captured without reset.
+- A VECTOR read that starts within 8 ``hclk`` cycles after ``core_rst_n``
+  rises ends with an ERROR response, so software waits that long before
+  reading the vectors.
+
+Inside the block only the wire from each reset pin to its first
+synchronizer stage is timed, to 300 ps, so the reset inputs need no timing
+relation to the clocks at the top level. With ``scan_mode`` at 1 the
+synchronizers are held released and the resets have no effect.
+
+Supplies and IR drop
+====================
+
+The supplies are VDD and VSS. Their pins are the block's M9 straps, 1.6 um
+wide and running the full height of the die (in run 7 from y = 1.071 to
+157.689 um). Each net has 11 straps at a pitch of 21.696 um, VDD from
+x = 4.080 um and VSS from x = 2.352 um, so each VSS strap sits 1.728 um
+west of its VDD strap. Inside the block, M8 straps at a pitch of 21.6 um
+tie the M9 straps together, and via stacks lead from M9 down to M6 and M5
+straps at a pitch of 5.4 um, which reach the M1 and M2 rails and the
+macros' M4 supplies. The M9 straps are placed on the M7 track grid so that every via stack lands on a
+free M7 track.
+
+The specification limits the block's static drop to 3% per rail (21 mV at
+TT), measured from the block's M9 pins as ideal sources. That is the
+block's share. In the chip the top level's drop to those pins adds to it,
+so the top level feeds every strap along its whole length and keeps its own
+drop within what the chip's budget leaves after the block's 3%.
+
+=======  ==========================  ============
+rail     static drop, run 7          limit
+=======  ==========================  ============
+VDD      1.95% (13.6 mV), estimate   3% (21 mV)
+VSS      1.89% (13.2 mV), estimate   3% (21 mV)
+=======  ==========================  ============
+
+The drop was computed at the workload's power at TT (see *Power on the
+workload*), so it is an estimate for the same reasons.
+
+Reserved M7 tracks
+==================
+
+M7 runs vertically, and the top level runs its sensor and DMA buses over
+the block on one M7 track in three. The block's M7 track grid (run 7's
+final DEF) starts at x = 0.016 um with a pitch of 0.064 um, 3,721 tracks in
+all. Every third track from the first is reserved, so the reserved tracks
+lie at x = 0.016 + 0.192 k um for k = 0 to 1,240, that is 1,241 tracks from
+0.016 to 238.096 um. They are kept free of the block's own wires and via
+stacks over the full height of the die.
+
+In the abstract, M1 to M6, M8 and M9 are obstructed over the whole block.
+On M7 the obstruction is cut into strips that leave a slot 0.096 um wide
+centred on every reserved track, which is room for one minimum-width M7
+wire (0.032 um) with its spacing on each side. The top level can therefore
+route one wire of minimum width on each reserved track straight across the
+block from the south edge to the north edge. It cannot drop a via inside
+the outline, since M6 and M8 are obstructed there. To line the reserved
+tracks up with its own M7 tracks, the top level places the block at an x
+that is a whole number of M7 pitches from its own track origin.
+
+On run 7's views ``scripts/check_abstract.py`` found all 1,241 reserved
+tracks open in the abstract and all 2,480 other tracks obstructed, and
+``scripts/check_reserved_tracks.py`` found none of the 1,309 M7 shapes of
+the GDS on a reserved track. The block's own signal wiring on M7 was
+24.064 um in run 7.
+
+Power on the workload
+=====================
+
+Run 7 gave 73.03 mW on the testbench's workload run, an estimate. The
+figure comes from the final netlist with extracted parasitics at TT in the
+functional mode, with ``core_clk`` at 889 ps and ``hclk`` at 2.5 ns and the
+activity of every pin from the workload simulation (9,475.7 ns). That
+simulation has no cell delays, so glitch power is left out.
+
+=======================  ================
+group                    run 7 (mW)
+=======================  ================
+macros                   48.12
+sequential               9.68
+combinational            8.44
+clock network            6.79
+total                    73.03
+=======================  ================
+
+The fakeram macros have typical views only, with no power model beyond
+their Liberty. Their 48.12 mW is about 22.1 mW from that Liberty plus the
+specification's allowance of 4 mW for each 256x64 macro and 2 mW for the
+256x32, which is 26 mW for the seven. Leakage was 1.11 mW at TT. No run
+gave the power or the leakage at SS or FF.
+
+Scan
+====
+
+The block has sixteen scan chains, each on one clock. They were stitched by
+location in run 6's build, which run 7 reused, and run 7's scan shift
+simulation shifted through every chain of the final netlist with no error.
+
+=======  ========  ======================  ===============================
+chain    clock     registers, run 7        pins
+=======  ========  ======================  ===============================
+0        hclk      314                     ``scan_in[0]``, ``scan_out[0]``
+1 to 15  core_clk  1,445 each, but 1,446   ``scan_in[i]``, ``scan_out[i]``
+                   in chains 4 and 12
+=======  ========  ======================  ===============================
+
+All 21,991 registers of run 7 are on a chain. Chain ``i`` enters and leaves
+in the ``i``-th sixteenth of the south edge, with ``scan_out[i]`` 0.96 um
+east of ``scan_in[i]``. Chain 0 is nearest the AHB corner.
+
+In shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+10 ns. The clock gates then pass the clock through their test enable and
+the reset synchronizers are held released. The tester's budget is 2.0 ns
+outside the block on every scan pin, against the clock of the pin's chain.
+Capture, with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a signed-off
+mode.
+
+In the functional mode the top level ties ``scan_mode`` and ``scan_en`` to
+0, which the functional SDC sets as case analysis. The chains carry nothing
+then, and the SDC gives each ``scan_in`` and ``scan_out`` pin only 100 ps
+outside the block against its chain's clock. The top level therefore ties
+the ``scan_in`` pins, or places its test multiplexers, next to the block,
+and loads the ``scan_out`` pins there too.
