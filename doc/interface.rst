@@ -8,8 +8,12 @@ behind the data are in *Ionian-RMSC remosaic engine: specification*.
 Ports
 =====
 
-Every input and output is registered next to its pin. Port budgets count from
-the mean clock arrival at those registers.
+Every input and output is registered next to its pin. The ready inputs
+``bay_ready`` and ``axi_arready`` and the AHB address phase pass through the
+handshake logic on their way, so each of them reaches a few registers, all
+within the port budgets below. Port budgets count from the mean clock
+arrival over all registers of the port's clock, and every register on a port
+path stays within 30 ps of it.
 
 =================  =====  =====  =========  ======  =====================================
 port               dir    width  clock      edge    use

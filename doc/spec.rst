@@ -463,9 +463,10 @@ window slot flops      12,576       (130 x 12 + 66 x 24) x 4 rows
 macros                 4,560 um2    six 16.72 x 42 um and one 8.36 x 42 um
 =====================  ===========  =====================================
 
-Port budgets count from the mean clock arrival at the port registers, so the
-insertion delay cancels and only the skew at the port registers (at most 30
-ps) remains.
+Port budgets count from the mean clock arrival over all registers of the
+port's clock, so the insertion delay cancels. What remains is the offset of
+each register on a port path from that mean, the port-register skew, which
+we hold to 30 ps at SS, TT and FF in both modes.
 
 Floorplan
 =========

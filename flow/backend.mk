@@ -111,10 +111,12 @@ $(BUILD)/clocks/%.txt: $(BUILD)/6_final.odb scripts/clock_report.tcl constraints
 
 # Sign-off
 # The command and the project's own checks all run, and the target fails
-# if any of them failed.
+# if any of them failed. A release run passes SIGNOFF_FLAGS=--release, under
+# which nothing may stay open.
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing views tracker
 	@status=0; \
-	signoff run signoff/rmsc.toml || status=1; \
+	signoff run signoff/rmsc.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift.sh || status=1; \
 	tests/xprop/run.sh || status=1; \
 	$(OPENROAD) scripts/check_layout.tcl || status=1; \
