@@ -9,11 +9,12 @@ the owner of the level above. The ports and registers are described in
 specification*.
 
 Every measured figure here names the run that gave it. The figures come
-from run 7, the ``make signoff`` recorded in *Clean-checkout sign-off, runs
-6 and 7*, which ended with SIGNOFF PASS. Run 7 reran the flow from the ECO
-stage, so its placement, scan chains and routing are the ones built in
-run 6. The die is 238.14 x 158.76 um in run 7, with the origin at its
-lower-left corner.
+from run 12, a ``make signoff`` of commit d998022 from a clean checkout
+into an empty build folder, recorded in *Closure with margin, sign-off run
+12*. Every stage from synthesis to the views was built in that run, and
+every check of the sign-off command and of the project passed on it once the
+recorded figures had been renewed from it (``signoff run --record``). The die is 238.14 x 158.76
+um in run 12, with the origin at its lower-left corner.
 
 Hand-off views
 ==============
@@ -45,8 +46,8 @@ empty cells named ``fakeram_256x64`` and ``fakeram7_256x32``, since the kit
 has no layout for them.
 
 ASAP7 has one extraction rule set, so the three SPEF files are one
-extraction under three names. In run 7 the wire capacitance was 70.02 pF at
-every corner.
+extraction under three names. In run 12 the wire capacitance was 70.56 pF
+at every corner.
 
 The committed constraints take their port budgets from the mean clock
 arrival through a procedure of the sign-off command. In the SDC views each
@@ -57,21 +58,24 @@ model takes the slow clock-to-output and hides hold misses at the top level.
 It is written from its mode's constraints without ``set_driving_cell``, since the clock
 port's driving cell would otherwise be counted into every arc.
 
-Run 7 wrote the earlier set. It had the func timing models at SS and FF
-(``rmsc_slow.lib`` and ``rmsc_fast.lib``) and the SPEF under the same two
-names. The TT model, the shift model and the TT SPEF were not written, and
-the SDC views were plain copies of the committed files.
+Run 12 wrote all twelve views. ``scripts/check_views.py`` then compared
+the abstract, the netlist and the four timing models with each other and
+with the port table of the interface, and found no error. The mean
+clock-to-output of the func models was 488.2 ps at SS, 348.1 ps at TT and
+268.8 ps at FF. Run 7 had written only the func models at SS and FF and
+plain copies of the committed constraints.
 
 Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges, on whole tracks. Positions below are read from run 7's final
+south edges, on whole tracks. Positions below are read from run 12's final
 DEF, with y for the west and east edges and x for the north and south edges.
+They are the same as in run 7.
 
-======  ============================================  =====  ===================
-edge    ports                                         layer  position, run 7 (um)
-======  ============================================  =====  ===================
+======  ============================================  =====  =====================
+edge    ports                                         layer  position, run 12 (um)
+======  ============================================  =====  =====================
 west    ``ahb_*`` and ``irq`` (87 pins)               M4     y 5.100 to 25.740
 west    ``hclk``, ``hresetn``                         M4     y 27.084, 28.044
 west    ``aresetn``, ``core_rst_n``                   M4     y 68.604, 69.564
@@ -83,7 +87,7 @@ north   ``core_clk``                                  M5     x 54.012
 north   ``axi_*`` (175 pins)                          M5     x 153.468 to 178.524
 south   ``scan_en``, ``scan_mode``                    M5     x 2.604, 3.564
 south   ``scan_in[15:0]``, ``scan_out[15:0]``         M5     x 8.460 to 229.644
-======  ============================================  =====  ===================
+======  ============================================  =====  =====================
 
 The external delays that the block is signed off with count from the mean
 clock arrival at its registers (see *Clocks* below):
@@ -120,29 +124,36 @@ the external delays above, like skew. The timing models count from the
 clock pins, so their arcs already contain the block's own tree.
 
 The table gives the mean arrival and the worst distance of a port register
-from that mean, at each corner, from run 7's sign-off clocks check. The
+from that mean, at each corner, from run 12's sign-off clocks check. The
 shift mode gave the same figures.
 
 =========  ======  ====================  ========================  ===============
-clock      corner  mean arrival, run 7   port-register skew,       sign-off limit
-                   (balance target)      run 7
+clock      corner  mean arrival, run 12  port-register skew,       sign-off limit
+                   (balance target)      run 12
 =========  ======  ====================  ========================  ===============
-core_clk   SS      396.4 ps              35.7 ps                   44.45 ps
-core_clk   TT      286.8 ps              27.7 ps                   44.45 ps
-core_clk   FF      226.9 ps              25.3 ps                   44.45 ps
-hclk       SS      168.4 ps              8.3 ps                    125 ps
-hclk       TT      121.2 ps              7.5 ps                    125 ps
-hclk       FF      95.1 ps               7.3 ps                    125 ps
+core_clk   SS      387.6 ps              22.3 ps                   44.45 ps
+core_clk   TT      282.5 ps              17.0 ps                   44.45 ps
+core_clk   FF      224.5 ps              13.3 ps                   44.45 ps
+hclk       SS      162.7 ps              14.2 ps                   125 ps
+hclk       TT      117.8 ps              11.2 ps                   125 ps
+hclk       FF      93.1 ps               9.4 ps                    125 ps
 =========  ======  ====================  ========================  ===============
 
 The sign-off limit is 5% of the functional period, and 500 ps in shift. The
-specification's target for the port-register skew is tighter, at most 30 ps
-(*Budgets and sizes*). Run 7 meets it for ``hclk`` at every corner and for
-``core_clk`` at TT and FF, but misses it for ``core_clk`` at SS with
-35.7 ps. The setup and hold checks of run 7 were made with each port
-register's real arrival, so the block meets its budgets with that skew.
-The worst register is a matcher's update-stage register on a port path,
-clocked 35.7 ps after the mean at SS.
+specification holds the port-register skew to 30 ps at every corner in both
+modes (*Budgets and sizes*), and run 12 meets that everywhere. The worst
+port register is an AXI read-data register, ``axi_rdata[9]``, clocked
+22.3 ps after the mean at SS. In run 7 the same corner gave 35.7 ps, set
+by the last register of a scan chain. The setup and hold checks were made
+with each port register's real arrival.
+
+The project's own clock report of run 12, made with the flow's extraction,
+reads the mean arrival about 7 to 8% higher at every corner, for example
+415.0 ps against 387.6 ps for ``core_clk`` at SS. Its port-register skew is
+within 1 ps of the sign-off figures. We take the sign-off figures as the
+balance target, since the port budgets were signed off against them. Both
+trees are built of LVT cells only, and the worst clock-pin slew at a
+register was 49.0 ps at TT, against a limit of 60 ps.
 
 The two clocks are asynchronous to each other. In the functional mode
 ``core_clk`` has a period of 889 ps and ``hclk`` 2.5 ns, and in shift both
@@ -191,7 +202,7 @@ Supplies and IR drop
 ====================
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 1.6 um
-wide and running the full height of the die (in run 7 from y = 1.071 to
+wide and running the full height of the die (in run 12 from y = 1.071 to
 157.689 um). Each net has 11 straps at a pitch of 21.696 um, VDD from
 x = 4.080 um and VSS from x = 2.352 um, so each VSS strap sits 1.728 um
 west of its VDD strap. Inside the block, M8 straps at a pitch of 21.6 um
@@ -207,10 +218,10 @@ so the top level feeds every strap along its whole length and keeps its own
 drop within what the chip's budget leaves after the block's 3%.
 
 =======  ==========================  ============
-rail     static drop, run 7          limit
+rail     static drop, run 12         limit
 =======  ==========================  ============
-VDD      1.95% (13.6 mV), estimate   3% (21 mV)
-VSS      1.89% (13.2 mV), estimate   3% (21 mV)
+VDD      1.96% (13.7 mV), estimate   3% (21 mV)
+VSS      1.95% (13.7 mV), estimate   3% (21 mV)
 =======  ==========================  ============
 
 The drop was computed at the workload's power at TT (see *Power on the
@@ -220,7 +231,7 @@ Reserved M7 tracks
 ==================
 
 M7 runs vertically, and the top level runs its sensor and DMA buses over
-the block on one M7 track in three. The block's M7 track grid (run 7's
+the block on one M7 track in three. The block's M7 track grid (run 12's
 final DEF) starts at x = 0.016 um with a pitch of 0.064 um, 3,721 tracks in
 all. Every third track from the first is reserved, so the reserved tracks
 lie at x = 0.016 + 0.192 k um for k = 0 to 1,240, that is 1,241 tracks from
@@ -237,53 +248,57 @@ the outline, since M6 and M8 are obstructed there. To line the reserved
 tracks up with its own M7 tracks, the top level places the block at an x
 that is a whole number of M7 pitches from its own track origin.
 
-On run 7's views ``scripts/check_abstract.py`` found all 1,241 reserved
+On run 12's views ``scripts/check_abstract.py`` found all 1,241 reserved
 tracks open in the abstract and all 2,480 other tracks obstructed, and
-``scripts/check_reserved_tracks.py`` found none of the 1,309 M7 shapes of
+``scripts/check_reserved_tracks.py`` found none of the 1,306 M7 shapes of
 the GDS on a reserved track. The block's own signal wiring on M7 was
-24.064 um in run 7.
+27.072 um in run 12.
 
 Power on the workload
 =====================
 
-Run 7 gave 73.03 mW on the testbench's workload run, an estimate. The
+Run 12 gave 74.00 mW on the testbench's workload run, an estimate. The
 figure comes from the final netlist with extracted parasitics at TT in the
 functional mode, with ``core_clk`` at 889 ps and ``hclk`` at 2.5 ns and the
 activity of every pin from the workload simulation (9,475.7 ns). That
 simulation has no cell delays, so glitch power is left out.
 
 =======================  ================
-group                    run 7 (mW)
+group                    run 12 (mW)
 =======================  ================
 macros                   48.12
-sequential               9.68
-combinational            8.44
-clock network            6.79
-total                    73.03
+sequential               9.74
+combinational            7.95
+clock network            8.19
+total                    74.00
 =======================  ================
 
 The fakeram macros have typical views only, with no power model beyond
 their Liberty. Their 48.12 mW is about 22.1 mW from that Liberty plus the
 specification's allowance of 4 mW for each 256x64 macro and 2 mW for the
-256x32, which is 26 mW for the seven. Leakage was 1.11 mW at TT. No run
-gave the power or the leakage at SS or FF.
+256x32, which is 26 mW for the seven. Leakage was 1.11 mW at TT in
+run 12. No run gave the power or the leakage at SS or FF.
 
 Scan
 ====
 
-The block has sixteen scan chains, each on one clock. They were stitched by
-location in run 6's build, which run 7 reused, and run 7's scan shift
-simulation shifted through every chain of the final netlist with no error.
+The block has sixteen scan chains, each on one clock. The flow stitches
+them by location after placement, which sets the length of each chain.
+After the clock tree it restitches every chain leaf by leaf in the tree's
+order, so that most neighbours in a chain share a clock leaf. The first and
+last registers of a chain are chosen near its pins from the registers
+clocked closest to the mean arrival. In run 12 the scan shift simulation
+shifted through all sixteen chains of the final netlist with no error.
 
 =======  ========  ======================  ===============================
-chain    clock     registers, run 7        pins
+chain    clock     registers, run 12       pins
 =======  ========  ======================  ===============================
 0        hclk      314                     ``scan_in[0]``, ``scan_out[0]``
 1 to 15  core_clk  1,445 each, but 1,446   ``scan_in[i]``, ``scan_out[i]``
                    in chains 4 and 12
 =======  ========  ======================  ===============================
 
-All 21,991 registers of run 7 are on a chain. Chain ``i`` enters and leaves
+All 21,991 registers of run 12 are on a chain. Chain ``i`` enters and leaves
 in the ``i``-th sixteenth of the south edge, with ``scan_out[i]`` 0.96 um
 east of ``scan_in[i]``. Chain 0 is nearest the AHB corner.
 

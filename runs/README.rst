@@ -121,3 +121,53 @@ that decided something.
      - 0
      - 15,051
      - ``signoff_run6.rst``
+   * - tree 8
+     - ed7e6cd
+     - ECO stage, from run 7's placement
+     - +20.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 14,364
+     - ``tree_run8_run11.rst``
+   * - tree 9
+     - ed7e6cd
+     - clock tree, from run 7's placement
+     - +7.3
+     - 0
+     - -6.0
+     - n/a
+     - n/a
+     - 14,235
+     - ``tree_run8_run11.rst``
+   * - tree 10
+     - ed7e6cd
+     - clock tree, from run 7's placement (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tree_run8_run11.rst``
+   * - tree 11
+     - ed7e6cd
+     - clock tree, from run 7's placement
+     - +7.3
+     - 0
+     - -6.0
+     - n/a
+     - n/a
+     - 14,229
+     - ``tree_run8_run11.rst``
+   * - run 12
+     - ed7e6cd
+     - make signoff from a clean clone of d998022
+     - +24.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 14,363
+     - ``signoff_run12.rst``
