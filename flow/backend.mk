@@ -20,7 +20,7 @@ $(BUILD)/4_5_cts.odb: $(BUILD)/cts.sum
 # Routing
 $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraints/func.sdc $(BACKEND)
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl constraints/func.sdc $(BACKEND)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(BACKEND)
 
 route: $(BUILD)/5_route.odb
 
@@ -34,6 +34,7 @@ $(BUILD)/5_route.odb: $(BUILD)/detail_route.sum
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(call stage,eco)
+	$(call stage,eco_route)
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.sum: $(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON)

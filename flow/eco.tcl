@@ -1,10 +1,10 @@
-# Timing ECO on the routed database, by Vt swaps only
+# Timing ECO on the routed database: the changes, chosen with routed parasitics
 
-# Vt flavours differ only in their implant layers, so a swap keeps every
-# wire. The swaps are chosen in a timing session and then applied to a fresh
-# copy of 5_route.odb, since in the timing session the global router drops
-# the wires of swapped cells' nets. The stage writes 5_route.odb through
-# unchanged when nothing fails.
+# This session only chooses. Faster flavours go on failing setup paths, and
+# buffers in front of every endpoint whose hold slack is below the target.
+# The changes are written to eco_changes.txt, and flow/eco_route.tcl applies
+# them to a fresh copy of 5_route.odb and routes them, since the extraction
+# here drops the router's patches from the wires in memory.
 
 set corners {slow fast}
 set input 5_route.odb
@@ -33,123 +33,95 @@ proc worst {side} {
   return $slack
 }
 
-if {[worst max] >= 0 && [worst min] >= 0} {
-  write_db $build/5_3_eco.odb
-  puts "eco no violations, database unchanged"
-  exit
-}
-
-# Masters before the round
 set db [ord::get_db]
 set block [ord::get_db_block]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set changes {}
 
-# A swap marks the cell's nets dirty for the global router, which crashes
-# unless its routes are loaded, so the round opens an incremental global
-# route.
+# A swap or a buffer marks nets dirty for the global router, which crashes
+# unless its routes are loaded.
 global_route -start_incremental
 
 # Setup
 # Faster flavours of the cells on failing paths.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 if {[worst max] < 0} {
   repair_timing -setup -sequence vt_swap -setup_margin 2
 }
-
-# Hold
-# A cell on a failing hold path, the launching register included, moves to
-# the next slower flavour (SLVT to LVT to RVT) if that leaves setup no worse
-# than before, and the swap is undone otherwise.
-set slower {SL L L R}
-set setup_floor [expr {min(0.0, [worst max])}]
-
-# The candidates of every failing path are read before the first swap,
-# since a swap frees the paths that the search returned.
-set candidates {}
-foreach corner $corners {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} continue
-      set inst [sta::sta_to_db_inst $cell]
-      if {[string match *clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} continue
-      lappend cells $inst
-    }
-    lappend candidates $cells
-  }
-}
-
-set swapped 0
-foreach cells $candidates {
-  foreach inst $cells {
-    set master [$inst getMaster]
-    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} continue
-    set slow_master [$db findMaster $stem[dict get $slower $vt]]
-    if {$slow_master eq "NULL"} continue
-    set hold_before [worst min]
-    $inst swapMaster $slow_master
-    if {[worst max] < $setup_floor || [worst min] < $hold_before} {
-      $inst swapMaster $master
-    } else {
-      incr swapped
-      break
-    }
-  }
-}
-puts "eco hold_vt_swaps $swapped"
-
-report_stage "eco after"
-
-# Swap list
-set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
-    error "eco: the round added $name"
+    error "eco: the setup round added $name"
   }
   set master [[$inst getMaster] getName]
   if {$master ne [dict get $masters_before $name]} {
-    lappend swaps $name $master
+    lappend changes [list swap $name $master]
   }
 }
-if {[llength [$block getInsts]] != [dict size $masters_before]} {
-  error "eco: the round removed cells"
-}
-set list_file [open $build/eco_swaps.txt w]
-foreach {name master} $swaps {
-  puts $list_file "$name [dict get $masters_before $name] $master"
-}
-close $list_file
-puts "eco swaps [expr {[llength $swaps] / 2}]"
+puts "eco setup_vt_swaps [llength $changes]"
+set setup_floor [expr {min(0.0, [worst max])}]
 
-# Swaps on a fresh copy
-# A database of its own has no global router attached, so its wires stay.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/$input
-set routed_block [[$routed getChip] getBlock]
-foreach {name master} $swaps {
-  set inst [$routed_block findInst $name]
-  set new_master [$routed findMaster $master]
-  if {$inst eq "NULL" || $new_master eq "NULL"} {
-    error "eco: cannot swap $name to $master"
+# Hold target
+# Flat timing at the top level reads a block's internal hold paths a few ps
+# worse than the block alone does, so every endpoint keeps this much hold
+# slack at SS and FF with the routed parasitics.
+set hold_target 8.0
+set hold_buffer BUFx2_ASAP7_75t_R
+
+set hold_ends [dict create]
+set hold_pins [dict create]
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {![dict exists $hold_ends $name] || $slack < [dict get $hold_ends $name]} {
+      dict set hold_ends $name $slack
+      dict set hold_pins $name $pin
+    }
   }
-  $inst swapMaster $new_master
+}
+puts "eco hold_endpoints_below_target [dict size $hold_ends]"
+
+# Hold buffers
+# One buffer goes in front of each endpoint below the target, and a second
+# one if the first leaves it short. An output port, or an endpoint whose
+# setup slack could not absorb a buffer at SS, is left as it is and listed.
+# New nets have no parasitics here, so the slack after a buffer is read a
+# little high.
+set setup_guard 60.0
+set hold_buffers 0
+dict for {name slack} $hold_ends {
+  set pin [dict get $hold_pins $name]
+  if {[string first / $name] < 0} {
+    puts [format "eco hold_skipped %s hold_ps %.1f output port" $name $slack]
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $setup_guard} {
+    puts [format "eco hold_skipped %s hold_ps %.1f setup_ps %.1f" $name $slack $setup_slack]
+    continue
+  }
+  set count 0
+  while {$count < 2 && [get_property $pin slack_min] < $hold_target} {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -buffer_name eco_hold_probe_$hold_buffers -net_name eco_hold_probe_net_$hold_buffers
+    incr count
+    incr hold_buffers
+  }
+  lappend changes [list buffer $name $count]
+}
+puts "eco hold_buffers $hold_buffers"
+if {[worst max] < $setup_floor} {
+  error "eco: hold buffers took setup from $setup_floor to [worst max] ps"
 }
 
-# Nets that lost their wires
-set open_nets 0
-foreach net [$routed_block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr open_nets
-  }
+set file [open $build/eco_changes.txt w]
+foreach change $changes {
+  puts $file $change
 }
-if {$open_nets} {
-  error "eco: $open_nets nets lost their wires"
-}
-odb::write_db $routed $build/5_3_eco.odb
+close $file
+puts "eco changes [llength $changes]"

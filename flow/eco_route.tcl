@@ -1,0 +1,136 @@
+# ECO route: the ECO session's changes on a fresh copy of the routed database
+
+set corners {slow fast}
+set input 5_route.odb
+source flow/open.tcl
+source flow/settings.tcl
+source flow/stage_report.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set file [open $build/eco_changes.txt r]
+set changes [split [string trim [read $file]] \n]
+close $file
+if {![llength $changes]} {
+  write_db $build/5_3_eco.odb
+  puts "eco_route no changes, database unchanged"
+  exit
+}
+
+# Fill cells leave the rows, and the incremental router follows every edit.
+remove_fillers
+global_route -start_incremental
+
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [$inst getPlacementStatus]
+}
+
+# Changes
+set hold_buffer BUFx2_ASAP7_75t_R
+set swaps 0
+set hold_buffers 0
+foreach change $changes {
+  lassign $change kind name value
+  if {$kind eq "swap"} {
+    set inst [$block findInst $name]
+    set master [$db findMaster $value]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco_route: cannot swap $name to $value"
+    }
+    $inst swapMaster $master
+    incr swaps
+  } elseif {$kind eq "buffer"} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco_route: no pin $name"
+    }
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set i 0} {$i < $value} {incr i} {
+      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
+        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+      incr hold_buffers
+    }
+  } else {
+    error "eco_route: unknown change $change"
+  }
+}
+puts "eco_route swaps $swaps hold_buffers $hold_buffers"
+
+# Legalization of the new cells alone
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]} {
+    $inst setPlacementStatus [dict get $placed_before $name]
+  }
+}
+check_placement -verbose
+
+# Incremental route
+# Every net on a new cell is routed again, the rest keep their wires.
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
+  -output_drc $build/5_3_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set markers 0
+set report [open $build/5_3_eco_drc.rpt r]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $report
+puts "eco_route drc_markers $markers"
+
+# Fill and supplies
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# Open nets
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+if {$open_nets} {
+  error "eco_route: $open_nets nets have no wires"
+}
+write_db $build/5_3_eco.odb
+
+# Timing after the round
+# Extraction drops the router's patches, so it follows the write.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+file delete -force rmsc.totCap
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_after.spef
+}
+report_stage "eco after"
