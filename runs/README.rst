@@ -171,3 +171,33 @@ that decided something.
      - 0
      - 14,363
      - ``signoff_run12.rst``
+   * - run 13
+     - ed7e6cd
+     - make signoff --release from a clean clone of 0e52187, stopped in sign-off
+     - +24.0 (flow)
+     - 0
+     - +1.9 (flow)
+     - 0
+     - 0
+     - 14,355 (flow)
+     - ``release_run13_run15.rst``
+   * - run 14
+     - ed7e6cd
+     - make signoff from the ECO stage on run 12's build, hold buffers
+     - +29.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 14,371
+     - ``release_run13_run15.rst``
+   * - run 15
+     - ed7e6cd
+     - make signoff --release from a clean clone of 3b7dbef, SIGNOFF PASS
+     - +29.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 14,371
+     - ``release_run13_run15.rst``
