@@ -20,7 +20,7 @@ $(BUILD)/4_5_cts.odb: $(BUILD)/cts.sum
 # Routing
 $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraints/func.sdc $(BACKEND)
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_route.tcl constraints/func.sdc $(BACKEND)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_changes.tcl flow/eco_route.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND)
 
 route: $(BUILD)/5_route.odb
 
@@ -32,8 +32,21 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/global_route.sum
 $(BUILD)/5_route.odb: $(BUILD)/detail_route.sum
 	$(call stage,detail_route)
 
+# The ECO chooses its changes in a session for each corner and mode, the
+# slow functional one first, and routes them in one more.
+define eco_session
+	@echo "stage eco $(1) $(2)"
+	@ECO_CORNER=$(1) ECO_MODE=$(2) /usr/bin/time -f "stage eco $(1) $(2) %e s" $(OPENROAD) flow/eco.tcl \
+		> $(BUILD)/eco_$(1)_$(2).log 2>&1 || (tail -n 30 $(BUILD)/eco_$(1)_$(2).log; exit 1)
+	@tail -n 1 $(BUILD)/eco_$(1)_$(2).log
+endef
+
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
-	$(call stage,eco)
+	rm -f $(BUILD)/eco_tight.txt $(BUILD)/eco_changes.txt
+	$(call eco_session,slow,func)
+	$(call eco_session,fast,func)
+	$(call eco_session,fast,shift)
+	$(call eco_session,slow,shift)
 	$(call stage,eco_route)
 
 # Final database, DEF, netlist and parasitics
@@ -183,3 +196,13 @@ $(BUILD)/floorplan.png: $(BUILD)/6_final.odb flow/floorplan_image.tcl scripts/la
 $(BUILD)/routed.png: $(BUILD)/6_final.gds scripts/gds_image.py scripts/layout_image.py
 	@echo "stage picture routed"
 	$(PYTHON_EXE) scripts/gds_image.py $< $@ --title "rmsc, $(PICTURE_RUN), routed metals M2 to M9"
+
+# Clock trees by level and power by cell group
+# It reads the activity of the last sign-off run's workload, so it runs
+# after sign-off.
+.PHONY: clock-power
+clock-power: $(BUILD)/6_final.odb scripts/clock_power.tcl $(COMMON)
+	@echo "stage clock power"
+	@ACTIVITY=$(BUILD)/../signoff/rmsc/activity/activity.tcl POWER_REPORT=$(BUILD)/clock_power.txt \
+		$(OPENROAD) scripts/clock_power.tcl > $(BUILD)/clock_power.log 2>&1 || (tail -n 5 $(BUILD)/clock_power.log; exit 1)
+	@grep -A 6 '^power groups' $(BUILD)/clock_power.txt

@@ -142,6 +142,24 @@ foreach pin $macro_pins {
   puts [format "cts macro %s on %s, leaf %.1f um away" $macro [$tap getName] [ord::dbu_to_microns $best_distance]]
 }
 
+# Tree buffer sizes
+# The builder's dummy loads only balance the BUFx12 leaves' loads, and they
+# go before the buffers are sized to their loads. Leaves are held to 42 ps
+# of slew at the slow corner, 3 ps inside the stray sinks' bound below, and
+# the upper levels to 20 ps, which keeps the insertion delay of the BUFx12
+# tree.
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+source flow/clock_sizing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set roots [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
+set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
+puts "cts tree_buffer_sizes [size_tree_buffers $roots $sizes 42 20]"
+
 # Ungated registers against the gated ones
 # The tree builder puts a chain of delay buffers ahead of the ungated
 # registers, which can leave them clocked after the registers behind the
@@ -287,19 +305,22 @@ foreach {iterm net} $moves {
 }
 puts "cts stray_sinks_moved [expr {[llength $moves] / 2}] far_groups_buffered $buffered"
 
+# The new buffers and the leaves that took stray sinks are sized again.
+estimate_parasitics -placement
+puts "cts tree_buffer_sizes_after_strays [size_tree_buffers $roots $sizes 42 20]"
+
 estimate_parasitics -placement
 set macro_clocks [lmap pin $macro_pins {get_pins "[[$pin getInst] getName]/clk"}]
 puts [format "cts macro_offset_ps %.1f" [expr {[mean_arrival $macro_clocks] - [mean_arrival $registers]}]]
 
 # Tree cells in one flavour
-# The builder's dummy loads come in every flavour and the clock gates from
-# synthesis in RVT. They move to LVT, the buffers' flavour, so that the
-# whole tree moves together across corners.
+# The clock gates come from synthesis in RVT. They move to LVT, the
+# buffers' flavour, so that the whole tree moves together across corners.
 set db [ord::get_db]
 set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match clkload* [$inst getName]] && ![string match ICG* $name]} continue
+  if {![string match ICG* $name]} continue
   if {![regexp {^(.*_ASAP7_75t_)(R|SL)$} $name -> stem vt]} continue
   $inst swapMaster [$db findMaster ${stem}L]
   incr flavour_swaps
@@ -312,6 +333,73 @@ source flow/scan_reorder.tcl
 
 # Port registers
 source flow/port_balance.tcl
+
+# Best select's result gate
+# The cost compare from the matchers' best-cost registers into best select's
+# winner registers is the block's worst setup path, and the result gate's
+# registers are clocked about 70 ps before the launching ones. A buffer goes
+# ahead of the result gate, delaying its whole tree, while the paths into
+# its registers have less setup slack than the paths out of them by more
+# than twice the buffer's delay. Hold repair below covers the paths into
+# them that this makes shorter.
+proc gated_registers {gate} {
+  set pins {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$load getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins "[$inst getName]/CLK"]
+        }
+      }
+    }
+    set front $next
+  }
+  return $pins
+}
+
+proc worst_setup {args} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 {*}$args] 0]
+  return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+set result_gate [[[$block findNet u_window/u_best/result_clock] getFirstOutput] getInst]
+set result_clocks [gated_registers $result_gate]
+set result_cells [get_cells -of_objects $result_clocks]
+set result_data [get_pins -of_objects $result_cells -filter "direction == input && !is_clock"]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+for {set added 0} {$added < 4} {incr added} {
+  set into [worst_setup -to $result_data]
+  set out [worst_setup -from $result_cells]
+  set location [[$result_gate findITerm CLK] getBBox]
+  set gate_pin [get_pins "[$result_gate getName]/CLK"]
+  set before [get_property $gate_pin arrival_max_rise]
+  puts [format "cts result_gate setup_into_ps %.1f setup_out_ps %.1f" $into $out]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $gate_pin \
+    -location [list [ord::dbu_to_microns [$location xMin]] [ord::dbu_to_microns [$location yMin]]] \
+    -buffer_name clkbuf_result_$added -net_name clknet_result_$added
+  estimate_parasitics -placement
+  set step [expr {[get_property $gate_pin arrival_max_rise] - $before}]
+  if {$out - $into < 2 * $step} {
+    set buffer [$block findInst clkbuf_result_$added]
+    set output_net [[$buffer findITerm Y] getNet]
+    set input_net [[$buffer findITerm A] getNet]
+    [$result_gate findITerm CLK] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    [$result_gate findITerm CLK] connect $input_net
+    estimate_parasitics -placement
+    break
+  }
+}
+puts "cts result_gate_buffers $added"
 
 # Constraints against the built tree
 # The port delays now take the register nearest the mean arrival as their

@@ -1,127 +1,144 @@
-# Timing ECO on the routed database: the changes, chosen with routed parasitics
+# Timing ECO on the routed database: one corner and one mode a session
 
-# This session only chooses. Faster flavours go on failing setup paths, and
-# buffers in front of every endpoint whose hold slack is below the target.
-# The changes are written to eco_changes.txt, and flow/eco_route.tcl applies
-# them to a fresh copy of 5_route.odb and routes them, since the extraction
-# here drops the router's patches from the wires in memory.
+# These sessions only choose. The first, at SS in the functional mode,
+# extracts the routed parasitics, puts faster flavours on failing setup
+# paths and lists the endpoints with too little setup slack for a hold
+# buffer. Each later session applies the changes so far and adds hold
+# buffers where its own corner and mode still fall short. With several
+# corners loaded, the fast corner's clock latency through the clock gates
+# takes slow delays and hides hold misses at the ports, so each corner is
+# timed alone, as sign-off times it. flow/eco_route.tcl then applies the
+# list to a fresh copy of 5_route.odb and routes it, since extraction drops
+# the router's patches from the wires in memory.
 
-set corners {slow fast}
+set corner $::env(ECO_CORNER)
+set mode $::env(ECO_MODE)
+set corners [list $corner]
 set input 5_route.odb
 source flow/open.tcl
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/eco_changes.tcl
 
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/$mode.sdc
+
+set first [expr {![file exists $build/eco_tight.txt]}]
+if {$first && ($corner ne "slow" || $mode ne "func")} {
+  error "eco: the first session is the slow functional one"
+}
 
 # Routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-file delete -force rmsc.totCap
-foreach corner $corners {
-  read_spef -corner $corner $build/eco.spef
+if {$first} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  file delete -force rmsc.totCap
+  file delete -force $build/eco_changes.txt
 }
-report_stage "eco before"
-
-proc worst {side} {
-  set slack 1e9
-  foreach corner $::corners {
-    set slack [expr {min($slack, [worst_slack -$side -corner $corner])}]
-  }
-  return $slack
-}
-
-set db [ord::get_db]
-set block [ord::get_db_block]
-set changes {}
+read_spef $build/eco.spef
 
 # A swap or a buffer marks nets dirty for the global router, which crashes
 # unless its routes are loaded.
 global_route -start_incremental
 
+# Changes of the earlier sessions
+# Their new nets have no parasitics here, so the slack after a buffer is
+# read a little high.
+set changes [read_eco_changes $build/eco_changes.txt]
+lassign [apply_eco_changes $changes eco_earlier] swaps buffers
+puts "eco $corner $mode earlier_swaps $swaps earlier_hold_buffers $buffers"
+report_stage "eco $corner $mode before"
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
 # Setup
-# Faster flavours of the cells on failing paths.
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-if {[worst max] < 0} {
-  repair_timing -setup -sequence vt_swap -setup_margin 2
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    error "eco: the setup round added $name"
+# Faster flavours of the cells on failing paths, in the first session.
+if {$first} {
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  set master [[$inst getMaster] getName]
-  if {$master ne [dict get $masters_before $name]} {
-    lappend changes [list swap $name $master]
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -sequence vt_swap -setup_margin 2
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      error "eco: the setup round added $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before $name]} {
+      lappend changes [list swap $name $master]
+    }
+  }
+  puts "eco setup_vt_swaps [llength $changes]"
+
+  # Endpoints whose setup slack at SS could not absorb a hold buffer
+  set setup_guard 60.0
+  set file [open $build/eco_tight.txt w]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_guard \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $file [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $file
+}
+set setup_floor [expr {min(0.0, [worst_slack -max])}]
+
+set tight [dict create]
+set file [open $build/eco_tight.txt r]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line ne ""} {
+    dict set tight {*}$line
   }
 }
-puts "eco setup_vt_swaps [llength $changes]"
-set setup_floor [expr {min(0.0, [worst max])}]
+close $file
 
 # Hold target
 # Flat timing at the top level reads a block's internal hold paths a few ps
 # worse than the block alone does, so every endpoint keeps this much hold
-# slack at SS and FF with the routed parasitics.
+# slack at SS and FF, in both modes, with the routed parasitics.
 set hold_target 8.0
-set hold_buffer BUFx2_ASAP7_75t_R
-
 set hold_ends [dict create]
 set hold_pins [dict create]
-foreach corner $corners {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set slack [get_property $path slack]
-    if {![dict exists $hold_ends $name] || $slack < [dict get $hold_ends $name]} {
-      dict set hold_ends $name $slack
-      dict set hold_pins $name $pin
-    }
-  }
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  dict set hold_ends [get_full_name $pin] [get_property $path slack]
+  dict set hold_pins [get_full_name $pin] $pin
 }
-puts "eco hold_endpoints_below_target [dict size $hold_ends]"
+puts "eco $corner $mode hold_endpoints_below_target [dict size $hold_ends]"
 
 # Hold buffers
 # One buffer goes in front of each endpoint below the target, and a second
 # one if the first leaves it short. An output port, or an endpoint whose
-# setup slack could not absorb a buffer at SS, is left as it is and listed.
-# New nets have no parasitics here, so the slack after a buffer is read a
-# little high.
-set setup_guard 60.0
-set hold_buffers 0
+# setup slack at SS could not absorb a buffer, is left as it is and listed.
+set added 0
 dict for {name slack} $hold_ends {
   set pin [dict get $hold_pins $name]
   if {[string first / $name] < 0} {
     puts [format "eco hold_skipped %s hold_ps %.1f output port" $name $slack]
     continue
   }
-  set setup_slack [get_property $pin slack_max]
-  if {$setup_slack < $setup_guard} {
-    puts [format "eco hold_skipped %s hold_ps %.1f setup_ps %.1f" $name $slack $setup_slack]
+  if {[dict exists $tight $name]} {
+    puts [format "eco hold_skipped %s hold_ps %.1f setup_ps %.1f" $name $slack [dict get $tight $name]]
     continue
   }
   set count 0
   while {$count < 2 && [get_property $pin slack_min] < $hold_target} {
     insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-      -buffer_name eco_hold_probe_$hold_buffers -net_name eco_hold_probe_net_$hold_buffers
+      -buffer_name eco_hold_probe_$added -net_name eco_hold_probe_net_$added
     incr count
-    incr hold_buffers
+    incr added
   }
+  puts [format "eco hold_buffered %s hold_ps %.1f buffers %d" $name $slack $count]
   lappend changes [list buffer $name $count]
 }
-puts "eco hold_buffers $hold_buffers"
-if {[worst max] < $setup_floor} {
-  error "eco: hold buffers took setup from $setup_floor to [worst max] ps"
+puts "eco $corner $mode hold_buffers $added"
+if {$corner eq "slow" && [worst_slack -max] < $setup_floor} {
+  error "eco: hold buffers took setup from $setup_floor to [worst_slack -max] ps"
 }
 
-set file [open $build/eco_changes.txt w]
-foreach change $changes {
-  puts $file $change
-}
-close $file
-puts "eco changes [llength $changes]"
+write_eco_changes $build/eco_changes.txt $changes
+puts "eco $corner $mode changes [llength $changes]"

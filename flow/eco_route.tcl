@@ -9,9 +9,8 @@ source flow/stage_report.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set file [open $build/eco_changes.txt r]
-set changes [split [string trim [read $file]] \n]
-close $file
+source flow/eco_changes.tcl
+set changes [read_eco_changes $build/eco_changes.txt]
 if {![llength $changes]} {
   write_db $build/5_3_eco.odb
   puts "eco_route no changes, database unchanged"
@@ -28,35 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 # Changes
-set hold_buffer BUFx2_ASAP7_75t_R
-set swaps 0
-set hold_buffers 0
-foreach change $changes {
-  lassign $change kind name value
-  if {$kind eq "swap"} {
-    set inst [$block findInst $name]
-    set master [$db findMaster $value]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco_route: cannot swap $name to $value"
-    }
-    $inst swapMaster $master
-    incr swaps
-  } elseif {$kind eq "buffer"} {
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "eco_route: no pin $name"
-    }
-    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set i 0} {$i < $value} {incr i} {
-      insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location $location \
-        -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-      incr hold_buffers
-    }
-  } else {
-    error "eco_route: unknown change $change"
-  }
-}
+lassign [apply_eco_changes $changes eco_hold] swaps hold_buffers
 puts "eco_route swaps $swaps hold_buffers $hold_buffers"
 
 # Legalization of the new cells alone

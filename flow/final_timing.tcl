@@ -12,13 +12,7 @@ read_constraints constraints/$mode.sdc
 foreach corner $corners {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
-# In shift mode the clock gates have their test enable held at 1, and
-# OpenSTA then passes no clock through them, so the gated registers are
-# unclocked here. signoff times them, so only the functional mode is held
-# to check_setup.
-if {$mode eq "func"} {
-  check_constraints
-}
+check_constraints
 
 report_stage "final $mode"
 

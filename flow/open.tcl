@@ -23,12 +23,42 @@ if {![info exists corners]} {
 }
 set corner_tag {slow SS typ TT fast FF}
 define_corners {*}$corners
+
+# Clock gates in test mode
+# The kit's clock gates make their clock arc conditional on ENA or SE, and
+# OpenSTA then passes no clock edge when either is held at 1, which leaves
+# every gated register unclocked in shift mode. The flow reads a copy of the
+# sequential views without that condition, kept in the build folder, and is
+# timed the way sign-off times the gates.
+proc sequential_view {name} {
+  set copy $::build/lib/$name
+  if {![file exists $copy]} {
+    file mkdir $::build/lib
+    set file [open $::platform/lib/NLDM/$name]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : combinational_(?:rise|fall);\n) *when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
+    if {[regsub -all $pattern $text {\1} text] == 0} {
+      error "open: no clock gate condition in $name"
+    }
+    set file [open $copy.[pid] w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $copy.[pid] $copy
+  }
+  return $copy
+}
+
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
       set name asap7sc7p5t_[string map [list % ${vt}_${tag}_nldm] $group]
-      read_liberty -corner $corner $platform/lib/NLDM/$name
+      if {[string match SEQ* $group]} {
+        read_liberty -corner $corner [sequential_view $name]
+      } else {
+        read_liberty -corner $corner $platform/lib/NLDM/$name
+      }
     }
   }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib

@@ -103,7 +103,10 @@ dict for {net pins} $late {
     set x [expr {$x + $px / [llength $pins]}]
     set y [expr {$y + $py / [llength $pins]}]
   }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+  # A BUFx4 is enough for a group of a few registers. A BUFx12 here slowed
+  # the sized upper level that it hangs on, and with it the neighbouring
+  # leaves, which then needed buffers of their own.
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
     -load_pins [lmap pin $pins {get_pins "[[$pin getInst] getName]/CLK"}] \
     -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
     -buffer_name clkbuf_port_$port_buffers -net_name clknet_port_$port_buffers

@@ -13,30 +13,6 @@ if {$mode eq "abstract"} {
   set corners [list [dict get $process_corners $process]]
 }
 
-# Clock gate condition
-# The kit's ICG has its rising CLK to GCLK arc under the condition
-# ENA + !ENA SE, which OpenSTA takes as false once the test enable is held at
-# 1, so in the shift mode no clock would pass the gates. The views read copies
-# of the sequential libraries without that condition, as sign-off does.
-rename read_liberty read_kit_liberty
-proc read_liberty {args} {
-  set path [lindex $args end]
-  if {[string match "*_SEQ_*" [file tail $path]]} {
-    set file [open $path r]
-    set text [read $file]
-    close $file
-    if {[regsub -all {\n *when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text] == 0} {
-      error "views: no clock gate condition in $path"
-    }
-    set path $::env(BUILD)/views_[file tail $path]
-    set file [open $path.[pid] w]
-    puts -nonewline $file $text
-    close $file
-    file rename -force $path.[pid] $path
-  }
-  read_kit_liberty {*}[lreplace $args end end $path]
-}
-
 set input 6_final.odb
 source flow/open.tcl
 source flow/settings.tcl

@@ -10,13 +10,6 @@ source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
-# OpenSTA passes no clock through a clock gate whose test enable is held at
-# 1, which would leave the gated registers unclocked in shift mode. The tree
-# is the same in both modes, so scan_en is freed here.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Parasitics
 # The final database is read with its extraction. A database from before
 # routing gets placement estimates with the clock wires on M3, which the

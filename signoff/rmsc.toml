@@ -177,6 +177,18 @@ to = ["u_ahb_reset.stage_reg"]
 modes = ["func"]
 reason = "asynchronous AHB reset, synchronized for assertion and release"
 
+# Power of release 1.1 on the workload at the typical corner. The macros
+# are left out, since the fakeram views charge every clock edge whatever
+# the enable.
+[[goal]]
+figure = "clock_power_mw"
+max = 6.0
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 23.0
+
 # The project's own checks, each seen to fail on a planted fault
 [[fault]]
 name = "ahb_error_reset"
