@@ -5,6 +5,9 @@
 # smallest size whose load pins stay within the slew target, from the
 # deepest level up, so that a parent is sized against its children's new
 # input capacitance. A buffer that drives a macro or a port keeps its size.
+# A swap drops the placement parasitics of the buffer's nets once the
+# resizer has run in the session, and the slews then leave out the wire, so
+# both nets are estimated again after every swap.
 proc size_tree_buffers {roots sizes leaf_target_ps upper_target_ps} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -59,8 +62,12 @@ proc size_tree_buffers {roots sizes leaf_target_ps upper_target_ps} {
     set target_ps [expr {$leaf ? $leaf_target_ps : $upper_target_ps}]
     set original [$inst getMaster]
     set chosen ""
+    set nets [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]]]]
     foreach size $sizes {
       $inst swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+      foreach net $nets {
+        est::estimate_parasitic_net $net
+      }
       set worst 0.0
       foreach pin $loads {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -72,6 +79,9 @@ proc size_tree_buffers {roots sizes leaf_target_ps upper_target_ps} {
     }
     if {$chosen eq ""} {
       $inst swapMaster $original
+      foreach net $nets {
+        est::estimate_parasitic_net $net
+      }
       set chosen [regsub {_ASAP7_75t_L$} [$original getName] {}]
     }
     dict incr resized $chosen
