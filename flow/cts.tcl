@@ -146,8 +146,8 @@ foreach pin $macro_pins {
 # The builder's dummy loads only balance the BUFx12 leaves' loads, and they
 # go before the buffers are sized to their loads. Leaves are held to 42 ps
 # of slew at the slow corner, 3 ps inside the stray sinks' bound below, and
-# the upper levels to 20 ps, which keeps the insertion delay of the BUFx12
-# tree.
+# the upper levels to 25 ps. On run 15's routed database 25 ps in place of
+# 20 ps took 0.13 mW more from the clock network for 4 ps of insertion.
 foreach inst [$block getInsts] {
   if {[string match clkload* [$inst getName]]} {
     odb::dbInst_destroy $inst
@@ -158,7 +158,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set roots [lmap port {core_clk hclk} {[$block findBTerm $port] getNet}]
 set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
-puts "cts tree_buffer_sizes [size_tree_buffers $roots $sizes 42 20]"
+puts "cts tree_buffer_sizes [size_tree_buffers $roots $sizes 42 25]"
 
 # Ungated registers against the gated ones
 # The tree builder puts a chain of delay buffers ahead of the ungated
@@ -307,7 +307,7 @@ puts "cts stray_sinks_moved [expr {[llength $moves] / 2}] far_groups_buffered $b
 
 # The new buffers and the leaves that took stray sinks are sized again.
 estimate_parasitics -placement
-puts "cts tree_buffer_sizes_after_strays [size_tree_buffers $roots $sizes 42 20]"
+puts "cts tree_buffer_sizes_after_strays [size_tree_buffers $roots $sizes 42 25]"
 
 estimate_parasitics -placement
 set macro_clocks [lmap pin $macro_pins {get_pins "[[$pin getInst] getName]/clk"}]
@@ -339,9 +339,11 @@ source flow/port_balance.tcl
 # winner registers is the block's worst setup path, and the result gate's
 # registers are clocked about 70 ps before the launching ones. A buffer goes
 # ahead of the result gate, delaying its whole tree, while the paths into
-# its registers have less setup slack than the paths out of them by more
-# than twice the buffer's delay. Hold repair below covers the paths into
-# them that this makes shorter.
+# its registers miss setup by more than half the buffer's delay and have
+# less slack than the paths out of them by more than twice that delay. A
+# trial that went on until the two sides were even took four buffers, and
+# the hold buffers that the later capture needed on the short paths from
+# the matchers then cost more setup than the skew had returned.
 proc gated_registers {gate} {
   set pins {}
   set front [list [[$gate findITerm GCLK] getNet]]
@@ -387,7 +389,7 @@ for {set added 0} {$added < 4} {incr added} {
     -buffer_name clkbuf_result_$added -net_name clknet_result_$added
   estimate_parasitics -placement
   set step [expr {[get_property $gate_pin arrival_max_rise] - $before}]
-  if {$out - $into < 2 * $step} {
+  if {$into > -$step / 2 || $out - $into < 2 * $step} {
     set buffer [$block findInst clkbuf_result_$added]
     set output_net [[$buffer findITerm Y] getNet]
     set input_net [[$buffer findITerm A] getNet]

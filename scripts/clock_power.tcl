@@ -195,7 +195,7 @@ foreach key [lsort -index 1 -integer [lsort -index 0 [dict keys $levels]]] {
 # buffer, a scan input, another data pin of a register, a macro pin or a
 # port.
 proc hold_buffer {inst} {
-  return [regexp {^(hold|eco_hold)[0-9_]} [$inst getName]]
+  return [regexp {(^|/)(hold|eco_hold)[0-9_]} [$inst getName]]
 }
 set classes [dict create]
 foreach inst [$block getInsts] {
