@@ -390,7 +390,7 @@ for {set added 0} {$added < 4} {incr added} {
   estimate_parasitics -placement
   set step [expr {[get_property $gate_pin arrival_max_rise] - $before}]
   if {$into > -$step / 2 || $out - $into < 2 * $step} {
-    set buffer [$block findInst clkbuf_result_$added]
+    set buffer [[[[$result_gate findITerm CLK] getNet] getFirstOutput] getInst]
     set output_net [[$buffer findITerm Y] getNet]
     set input_net [[$buffer findITerm A] getNet]
     [$result_gate findITerm CLK] disconnect
