@@ -1,8 +1,8 @@
 # Timing ECO on the routed database: one corner and one mode a session
 
 # These sessions only choose. The first, at SS in the functional mode,
-# extracts the routed parasitics, puts faster flavours on failing setup
-# paths and lists the endpoints with too little setup slack for a hold
+# extracts the routed parasitics, puts faster flavours on paths below the
+# setup target and lists the endpoints with too little setup slack for a hold
 # buffer. Each later session applies the changes so far and adds hold
 # buffers where its own corner and mode still fall short. With several
 # corners loaded, the fast corner's clock latency through the clock gates
@@ -54,14 +54,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # Setup
-# Faster flavours of the cells on failing paths, in the first session.
+# Faster flavours of the cells on paths below the setup target, in the
+# first session. A swap keeps the cell's footprint, so the routing stays.
+# The target keeps the 29 ps of setup slack at SS that release 1.0 had,
+# with 2 ps for the difference between this extraction and sign-off's.
 if {$first} {
   set masters_before [dict create]
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup -sequence vt_swap -setup_margin 2
+  set setup_target 31.0
+  if {[worst_slack -max] < $setup_target} {
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_target
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
