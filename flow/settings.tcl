@@ -32,6 +32,10 @@ set reserved_first 0
 # every corner and in both modes.
 set port_skew_limit_ps 30.0
 
+# Register clock pins stay within this slew at the typical corner, 5 ps
+# inside the sign-off limit.
+set clock_pin_slew_limit_ps 55.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -105,7 +105,11 @@ foreach cell [all_registers -edge_triggered] {
     set worst_pin [get_full_name $pin]
   }
 }
-say [format "%s %s clock_pin_slew_ps %.1f pin %s" $mode $corner $worst $worst_pin]
+# The slew limit is judged at the typical corner only.
+set slew_limit [expr {[info exists ::env(CLOCK_PIN_SLEW_LIMIT_PS)] ? $::env(CLOCK_PIN_SLEW_LIMIT_PS) : $clock_pin_slew_limit_ps}]
+set slew_over [expr {$corner eq "typ" && $worst > $slew_limit}]
+say [format "%s %s clock_pin_slew_ps %.1f limit_ps %.1f %s pin %s" $mode $corner $worst $slew_limit \
+  [expr {$corner ne "typ" ? "not judged" : ($slew_over ? "MISS" : "ok")}] $worst_pin]
 
 # Tree cells by master
 # Every buffer of a tree is meant to be of one flavour, so that the tree
@@ -139,4 +143,7 @@ close $report
 
 if {$misses} {
   error "clock_report: port-register skew over $limit ps in $mode at $corner"
+}
+if {$slew_over} {
+  error "clock_report: register clock-pin slew over $slew_limit ps in $mode at $corner"
 }
