@@ -122,6 +122,7 @@ a fresh clone of commit 3b7dbef with an empty HOME in 13 minutes.
 | `make tracker` | the tracker's sign-off report, with its exception check |
 | `make clocks` | insertion, port-register skew and clock-pin slew by mode and corner |
 | `make picture` | the floorplan by unit and the routed picture |
+| `make clock-power` | the clock trees by level, power by cell group and the hold buffers by the pin they protect, with the activity of the last sign-off run |
 | `make signoff` | all of the above, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
 
 `build/` holds everything built and is not committed. Each stage reruns only
