@@ -201,3 +201,23 @@ that decided something.
      - 0
      - 14,371
      - ``release_run13_run15.rst``
+   * - run 16
+     - ed7e6cd
+     - make signoff --record from synthesis of run 15, sized clock tree, ECO by corner and mode
+     - +32.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 13,984
+     - ``release_run16_run17.rst``
+   * - run 17
+     - ed7e6cd
+     - make signoff --release from a clean clone of 1590e58, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 13,984
+     - ``release_run16_run17.rst``

@@ -30,7 +30,8 @@ standard cells                           25.883
 
 The clock network is the 2,589 BUFx12 of the register trees (8.01 mW), 87
 clock gates (0.08 mW) and 592 dummy loads that the tree builder adds to
-balance its leaves. Hold buffers take 0.38 mW, 0.8% of the cells' power.
+balance its leaves. The 6,588 hold buffers take 0.39 mW, 1.5% of the
+standard cells' power.
 
 By clock tree
 =============

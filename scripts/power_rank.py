@@ -21,7 +21,7 @@ def kind_of(name, cell):
         return "clock gate"
     if tree_buffer(name):
         return "clock tree buffer"
-    if re.match(r"(eco_)?hold\d", leaf):
+    if re.match(r"(eco_)?hold_?\d", leaf):
         return "hold buffer"
     if re.match(r"(DFF|SDF)", cell):
         return "register"
