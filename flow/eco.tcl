@@ -102,8 +102,10 @@ close $file
 # Hold target
 # Flat timing at the top level reads a block's internal hold paths a few ps
 # worse than the block alone does, so every endpoint keeps this much hold
-# slack at SS and FF, in both modes, with the routed parasitics.
-set hold_target 8.0
+# slack at SS and FF, in both modes, with the routed parasitics. The target
+# stands 0.5 ps above the 8 ps bar, since sign-off's own extraction read one
+# scan path 0.08 ps lower than this one did.
+set hold_target 8.5
 set hold_ends [dict create]
 set hold_pins [dict create]
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
