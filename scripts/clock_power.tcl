@@ -9,9 +9,12 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # Parasitics
-# The final database is read with its extraction, any earlier one with the
-# placement estimate that the tree stage uses.
-if {$input eq "6_final.odb"} {
+# The final database is read with its extraction, a routed one with the SPEF
+# named in POWER_SPEF, and any earlier one with the placement estimate that
+# the tree stage uses.
+if {[info exists ::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} elseif {$input eq "6_final.odb"} {
   read_spef $build/6_final_typ.spef
 } else {
   set_wire_rc -clock -layer M3
@@ -89,15 +92,19 @@ while {[llength $front]} {
 }
 
 # Activity of tree cells that the reference lacks
+# With TREE_ACTIVITY=root every tree cell takes its root's activity, for a
+# tree built anew since the reference run, and a cloned clock gate's root is
+# the gate that it was cloned from.
+set from_root [expr {[info exists ::env(TREE_ACTIVITY)] && $::env(TREE_ACTIVITY) eq "root"}]
 set added 0
 dict for {name info} $tree_cells {
   lassign $info root level master clock
-  set source [expr {$root eq $clock ? $clock : "$root/GCLK"}]
+  set source [expr {$root eq $clock ? $clock : "[regsub {_clone_[0-9]+$} $root {}]/GCLK"}]
   if {![annotated $source]} {
     set source $clock
   }
   foreach pin [get_pins -of_objects [get_cells $name]] {
-    if {[annotated [get_full_name $pin]]} continue
+    if {!$from_root && [annotated [get_full_name $pin]]} continue
     sta::set_power_pin_activity $pin {*}[activity_of $source]
     incr added
   }

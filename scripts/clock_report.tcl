@@ -11,10 +11,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Parasitics
-# The final database is read with its extraction. A database from before
-# routing gets placement estimates with the clock wires on M3, which the
-# router uses for most of a leaf.
-if {[info exists ::env(CLOCK_ODB)]} {
+# The final database is read with its extraction, and any other database
+# with the SPEF named in CLOCK_SPEF. A database from before routing gets
+# placement estimates with the clock wires on M3, which the router uses for
+# most of a leaf.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} elseif {[info exists ::env(CLOCK_ODB)]} {
   set_wire_rc -clock -layer M3
   estimate_parasitics -placement
 } else {
