@@ -9,9 +9,10 @@ the owner of the level above. The ports and registers are described in
 specification*.
 
 Every measured figure here names the run that gave it. The figures come
-from run 17, the release run of release 1.1: one ``make signoff`` of commit
-1590e58 with the release bars, from a clean checkout into an empty build
-folder, recorded in *Clock power and release 1.1, runs 16 and 17*. Every
+from run 21, the release run of release 1.1: one ``make signoff`` of commit
+b44f79a with the release bars, from a clean checkout into an empty build
+folder, recorded in *Hold margin, clock trials and release 1.1, runs 18 to
+21*. Every
 stage from synthesis to the views was built in that run, and every check of
 the sign-off command and of the project passed on it. The die is 238.14 x
 158.76 um, with the origin at its lower-left corner.
@@ -46,7 +47,7 @@ empty cells named ``fakeram_256x64`` and ``fakeram7_256x32``, since the kit
 has no layout for them.
 
 ASAP7 has one extraction rule set, so the three SPEF files are one
-extraction under three names. In run 17 the wire capacitance was 70.49 pF
+extraction under three names. In run 21 the wire capacitance was 70.49 pF
 at every corner.
 
 The committed constraints take their port budgets from the mean clock
@@ -71,12 +72,12 @@ Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges, on whole tracks. Positions below are read from run 17's final
+south edges, on whole tracks. Positions below are read from run 21's final
 DEF, with y for the west and east edges and x for the north and south edges.
 They are the same as in runs 7, 12 and 15.
 
 ======  ============================================  =====  =====================
-edge    ports                                         layer  position, run 17 (um)
+edge    ports                                         layer  position, run 21 (um)
 ======  ============================================  =====  =====================
 west    ``ahb_*`` and ``irq`` (87 pins)               M4     y 5.100 to 25.740
 west    ``hclk``, ``hresetn``                         M4     y 27.084, 28.044
@@ -126,15 +127,15 @@ the external delays above, like skew. The timing models count from the
 clock pins, so their arcs already contain the block's own tree.
 
 The table gives the mean arrival and the worst distance of a port register
-from that mean, at each corner, from run 17's sign-off clocks check. The
+from that mean, at each corner, from run 21's sign-off clocks check. The
 shift mode gave the same figures.
 
 =========  ======  ====================  ========================  ===============
-clock      corner  mean arrival, run 17  port-register skew,       sign-off limit
-                   (balance target)      run 17
+clock      corner  mean arrival, run 21  port-register skew,       sign-off limit
+                   (balance target)      run 21
 =========  ======  ====================  ========================  ===============
 core_clk   SS      379.5 ps              27.4 ps                   44.45 ps
-core_clk   TT      273.2 ps              24.7 ps                   44.45 ps
+core_clk   TT      273.1 ps              24.7 ps                   44.45 ps
 core_clk   FF      214.2 ps              22.9 ps                   44.45 ps
 hclk       SS      160.0 ps              10.5 ps                   125 ps
 hclk       TT      113.9 ps              7.7 ps                    125 ps
@@ -143,7 +144,7 @@ hclk       FF      87.7 ps               6.1 ps                    125 ps
 
 The sign-off limit is 5% of the functional period, and 500 ps in shift. The
 specification holds the port-register skew to 30 ps at every corner in both
-modes (*Budgets and sizes*), and run 17 meets that everywhere. The worst
+modes (*Budgets and sizes*), and run 21 meets that everywhere. The worst
 port register is one of best select's winner registers,
 ``winner_offset[3]``, the first register of the chain of ``scan_in[12]``,
 clocked 27.4 ps after the mean at SS. A buffer ahead of best select's
@@ -152,7 +153,7 @@ setup paths. In release 1.0 the worst was an AXI read-data register at
 22.3 ps. The setup and hold checks were made with each port register's
 real arrival.
 
-The project's own clock report of run 17, made with the flow's extraction,
+The project's own clock report of run 21, made with the flow's extraction,
 reads the mean arrival about 7% higher at every corner, for example
 406.6 ps against 379.5 ps for ``core_clk`` at SS. Its port-register skew is
 within 1 ps of the sign-off figures. We take the sign-off figures as the
@@ -161,7 +162,7 @@ balance target, since the port budgets were signed off against them.
 Both trees are built of LVT cells only. Release 1.1 sizes each tree buffer
 to its load: of the 2,569 tree buffers, 1,412 are BUFx3, 295 BUFx4, 283
 BUFx2, 183 BUFx5, 203 BUFx12 and the rest BUFx6f to BUFx10, where release
-1.0 had 2,589 BUFx12. The worst clock-pin slew at a register was 45.2 ps at
+1.0 had 2,589 BUFx12. The worst clock-pin slew at a register was 45.3 ps at
 TT, against the sign-off limit of 60 ps and the project's 55 ps. The
 sign-off command read a global skew of 152 ps at SS, against 156 ps in
 release 1.0.
@@ -177,22 +178,21 @@ Flat timing at the top level reads a block's own hold paths a few ps worse
 than the block alone does. The block therefore keeps 8 ps of hold slack on
 its own paths at SS and FF with the flow's extraction. The ECO stage times
 each corner and mode in a session of its own and gives every endpoint below
-that a buffer. In run 17 it put 182 buffers on 180 endpoints. The sign-off
+that a buffer. In run 21 it put 224 buffers on 222 endpoints. The sign-off
 command then read the hold paths as follows, the same in both modes.
 
 =======  ==========================  =====================================
 corner   worst hold, block paths     worst hold, input ports
 =======  ==========================  =====================================
 SS       +13.5 ps                    +34.8 ps, ``ahb_hsize[1]``
-TT       +10.3 ps                    +18.7 ps, ``ahb_hsize[1]``
-FF       +7.9 ps                     +11.1 ps, ``scan_in[0]``
+TT       +10.8 ps                    +18.7 ps, ``ahb_hsize[1]``
+FF       +8.5 ps                     +11.1 ps, ``scan_in[0]``
 =======  ==========================  =====================================
 
 The input ports are held to their budgets, an earliest arrival at the
 clock's mean arrival, and now keep the same 8 ps as the block's own paths.
-One scan path inside the block, into ``u_pix_in/band_info_entry[91]``, has
-7.92 ps at FF in the sign-off command's timing, 0.08 ps short of the
-margin, where the ECO read it at 8 ps or more with the flow's extraction.
+The ECO aims at 8.5 ps, since in run 17 sign-off's extraction read one scan
+path 0.08 ps lower than the flow's did and left it at 7.92 ps at FF.
 In release 1.0 the ECO timed both corners in one session, the fast
 corner's clock latency through the clock gates took slow delays there, and
 the ``scan_in`` ports kept only 1.5 ps at FF.
@@ -240,7 +240,7 @@ Supplies and IR drop
 ====================
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 1.6 um
-wide and running the full height of the die (in run 17 from y = 1.071 to
+wide and running the full height of the die (in run 21 from y = 1.071 to
 157.689 um). Each net has 11 straps at a pitch of 21.696 um, VDD from
 x = 4.080 um and VSS from x = 2.352 um, so each VSS strap sits 1.728 um
 west of its VDD strap. Inside the block, M8 straps at a pitch of 21.6 um
@@ -256,7 +256,7 @@ so the top level feeds every strap along its whole length and keeps its own
 drop within what the chip's budget leaves after the block's 3%.
 
 =======  ==========================  ============
-rail     static drop, run 17         limit
+rail     static drop, run 21         limit
 =======  ==========================  ============
 VDD      1.95% (13.6 mV), estimate   3% (21 mV)
 VSS      1.89% (13.2 mV), estimate   3% (21 mV)
@@ -269,7 +269,7 @@ Reserved M7 tracks
 ==================
 
 M7 runs vertically, and the top level runs its sensor and DMA buses over
-the block on one M7 track in three. The block's M7 track grid (run 17's
+the block on one M7 track in three. The block's M7 track grid (run 21's
 final DEF) starts at x = 0.016 um with a pitch of 0.064 um, 3,721 tracks in
 all. Every third track from the first is reserved, so the reserved tracks
 lie at x = 0.016 + 0.192 k um for k = 0 to 1,240, that is 1,241 tracks from
@@ -286,11 +286,11 @@ the outline, since M6 and M8 are obstructed there. To line the reserved
 tracks up with its own M7 tracks, the top level places the block at an x
 that is a whole number of M7 pitches from its own track origin.
 
-On run 17's views ``scripts/check_abstract.py`` found all 1,241 reserved
+On run 21's views ``scripts/check_abstract.py`` found all 1,241 reserved
 tracks open in the abstract and all 2,480 other tracks obstructed, and
 ``scripts/check_reserved_tracks.py`` found none of the 1,327 M7 shapes of
 the GDS on a reserved track. The block's own signal wiring on M7 was
-36.096 um in run 17.
+36.096 um in run 21.
 
 Power on the workload
 =====================
@@ -302,13 +302,13 @@ activity of every pin from the workload simulation (9,475.7 ns). That
 simulation has no cell delays, so glitch power is left out.
 
 =======================  ================  ======================
-group                    run 17 (mW)       release 1.0, run 15
+group                    run 21 (mW)       release 1.0, run 15
 =======================  ================  ======================
 macros                   48.12             48.12
 sequential               9.77              9.74
 combinational            7.94              7.96
 clock network            5.02              8.19
-standard cells           22.73             25.89
+standard cells           22.74             25.89
 total                    70.86             74.01
 =======================  ================  ======================
 
@@ -321,7 +321,7 @@ The fakeram macros have typical views only, with no power model beyond
 their Liberty. Their 48.12 mW is about 22.1 mW from that Liberty plus the
 specification's allowance of 4 mW for each 256x64 macro and 2 mW for the
 256x32, which is 26 mW for the seven. Leakage was 1.10 mW at TT in
-run 17. No run gave the power or the leakage at SS or FF.
+run 21. No run gave the power or the leakage at SS or FF.
 
 Scan
 ====
@@ -331,18 +331,18 @@ them by location after placement, which sets the length of each chain.
 After the clock tree it restitches every chain leaf by leaf in the tree's
 order, so that most neighbours in a chain share a clock leaf. The first and
 last registers of a chain are chosen near its pins from the registers
-clocked closest to the mean arrival. In run 17 the scan shift simulation
+clocked closest to the mean arrival. In run 21 the scan shift simulation
 shifted through all sixteen chains of the final netlist with no error.
 
 =======  ========  ======================  ===============================
-chain    clock     registers, run 17       pins
+chain    clock     registers, run 21       pins
 =======  ========  ======================  ===============================
 0        hclk      314                     ``scan_in[0]``, ``scan_out[0]``
 1 to 15  core_clk  1,445 each, but 1,446   ``scan_in[i]``, ``scan_out[i]``
                    in chains 4 and 12
 =======  ========  ======================  ===============================
 
-All 21,991 registers of run 17 are on a chain. Chain ``i`` enters and leaves
+All 21,991 registers of run 21 are on a chain. Chain ``i`` enters and leaves
 in the ``i``-th sixteenth of the south edge, with ``scan_out[i]`` 0.96 um
 east of ``scan_in[i]``. Chain 0 is nearest the AHB corner.
 

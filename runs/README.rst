@@ -221,3 +221,43 @@ that decided something.
      - 0
      - 13,984
      - ``release_run16_run17.rst``
+   * - run 18
+     - ed7e6cd
+     - make signoff --record from the ECO stage of run 17, ECO hold target 8.5 ps
+     - +32.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 13,987
+     - ``release_run18_run21.rst``
+   * - run 19
+     - ed7e6cd
+     - rule on the clock trunk, global route; detailed route stopped for memory
+     - +15.7
+     - 0
+     - +9.8
+     - 0
+     - n/a
+     - 13,970
+     - ``release_run18_run21.rst``
+   * - run 20
+     - ed7e6cd
+     - clock gates cloned and at their registers, global route
+     - +15.4
+     - 0
+     - +5.8
+     - 0
+     - n/a
+     - 13,942
+     - ``release_run18_run21.rst``
+   * - run 21
+     - ed7e6cd
+     - make signoff --release from a clean clone of b44f79a, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 13,987
+     - ``release_run18_run21.rst``
