@@ -233,7 +233,7 @@ that decided something.
      - ``release_run18_run21.rst``
    * - run 19
      - ed7e6cd
-     - rule on the clock trunk, global route; detailed route stopped for memory
+     - rule on the clock trunk, global route; detailed route stopped in its first pass
      - +15.7
      - 0
      - +9.8

@@ -10,7 +10,8 @@ level. Run 18 closes it with a higher hold target in the ECO. Runs 19 and
 non-default rule on the trunk and clock gates at the centre of their
 registers, and judge them at global route. Run 21 is the release run of
 commit b44f79a, which now stands as release 1.1. All runs used 8 threads
-except the two trials, which used 4. The RTL and the bench are unchanged.
+except the two trials, which used 4 up to global route. The RTL and the
+bench are unchanged.
 
 Cause
 =====
@@ -101,9 +102,10 @@ Trials on the clock tree
 ========================
 
 Both trials ran in build folders of their own, copied from run 17's, at 4
-threads beside run 18. Both switches are in the flow and off in the
-release (``trunk_rule`` in ``flow/global_route.tcl`` and
-``gate_clone_registers`` in ``flow/cts.tcl``). Figures at the tree stage
+threads beside run 18. Their code came into the flow afterwards as two
+switches, off in the release (``trunk_rule`` in ``flow/global_route.tcl``
+and ``gate_clone_registers`` in ``flow/cts.tcl``), and no run has been
+made with the switches themselves. Figures at the tree stage
 are the flow's own, with placement estimates, and clock power comes from
 ``scripts/clock_power.tcl`` with ``TREE_ACTIVITY=root``, which gives every
 tree cell its root's activity from run 17's workload, since a tree built
@@ -112,16 +114,21 @@ anew does not match the reference run's cell names.
 Run 19, a rule on the trunk
 ---------------------------
 
-The 622 tree nets that drive no register got twice the width and spacing
-on M4 to M7 before global routing. At global route, before repair, setup
-at SS fell from -52.7 to -60.7 ps and hold at SS from -13.1 to -27.9 ps,
-and repair added 1,619 hold buffers against 1,509. After repair the two
-were level (+15.7 against +15.1 ps of setup). The detailed route was killed
-by the kernel for want of memory 14 minutes in, during its first pass and
-beside run 18's sign-off. The global
-router's estimate sees no gain in insertion from the wider wires, and the
-trunk carries only a small part of the clock network's power, so we did
-not pursue it for this release.
+The 622 tree nets that drive no register got twice the width and spacing on
+M4 to M7 before global routing. At global route, before repair, setup at SS
+fell from -52.7 to -60.7 ps and hold at SS from -13.1 to -27.9 ps, and
+repair added 1,619 hold buffers against 1,509. After repair the two were
+level (+15.7 against +15.1 ps of setup). The detailed route was killed by
+the kernel for want of memory 14 minutes in, during its first pass and
+beside run 18's sign-off. After run 21 we started it again at 8 threads,
+beside a CI run. At 30% of its first pass it held 9,287 violations against
+run 21's 4,662 at the same point and used 23.2 GB against 12.0 GB. It had
+taken 5.3 minutes against 2.2, partly for the CI run beside it. We stopped
+it there, to leave memory for the CI run, so the trial has no routed
+figures. We take the extra violations to come from the wider trunk crowding
+M4 to M7, which the signal routes share, but did not check it in the
+router's reports. The trunk carries only a small part of the clock
+network's power, and we did not pursue the rule for this release.
 
 Run 20, clock gates at their registers
 --------------------------------------
@@ -191,7 +198,9 @@ table in ``power_run21.txt``, and ``scripts/power_rank.py`` the ranking in
 ``power_rank_run21.txt``. The excerpts of its reports are
 ``clocks_run21.txt``, ``tracker_run21.txt`` and ``paths_run21.txt``, and
 its pictures ``floorplan_run21.png`` and ``layout_run21.png``. Peak memory
-was not measured.
+was not measured. CI (``.ci/run``) passed on a fresh clone of 2ba9125,
+which adds only the two switches to b44f79a, with an empty HOME in 16
+minutes.
 
 The worst hold paths at FF in the flow's own timing (``paths_run21.txt``)
 now start at 8.5 ps, where run 17's list began with the path into
@@ -200,7 +209,8 @@ now start at 8.5 ps, where run 17's list began with the path into
 What failed or went unchecked
 =============================
 
-- Run 19's detailed route was killed for want of memory and not run again.
+- Run 19's detailed route was killed for want of memory once, and stopped
+  by us at 30% of its first pass the second time.
 - Neither trial went through the ECO, extraction or sign-off, and run 20's
   cloned gates were not checked for equivalence.
 - Nothing in the flow fails on a hold margin under 8 ps. The ECO prints

@@ -88,8 +88,9 @@ What stays open or weak:
 - The tree's trunk has no non-default rule, and the clock gates stay where
   placement put them. Both were tried at global route, runs 19 and 20
   (`runs/release_run18_run21.rst`), and neither was taken into the release.
-  The rule on the trunk made hold before repair worse and its detailed
-  route did not finish. Gates at the centre of their registers, with the
+  The rule on the trunk made hold before repair worse, and its detailed
+  route had twice the violations and memory of the release's in its first
+  pass and was stopped. Gates at the centre of their registers, with the
   four widest cloned, saved 272 cells and the buffer ahead of the result
   gate, but raised the clock network's estimate by 0.10 mW. Neither was
   routed or signed off, and the cloned netlist was not checked for
@@ -154,7 +155,7 @@ lock,design,bench,coverage,mutants`, the equivalence proof of the read-back
 margin mutant, the flow from synthesis through global
 placement and scan stitching with the floorplan check, `signoff run --early`
 on the stitched database, and the four-state reset simulation. It passed on
-a fresh clone of commit 1590e58 with an empty HOME in 12 minutes.
+a fresh clone of commit 2ba9125 with an empty HOME in 16 minutes.
 
 | target | what it builds |
 |---|---|
