@@ -30,7 +30,7 @@ ORFS_REPORTS := $(FLOW_BUILD)/reports/asap7/rmsc/base
 RTL := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
 COMMON := flow/open.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-equiv ci-physical ci-flow check-floorplan clean FORCE
+.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-equiv ci-physical ci-flow check-floorplan check-spares-faults clean FORCE
 all: place
 
 # Content stamps
@@ -88,7 +88,8 @@ $(BUILD)/3_scan.odb: $(BUILD)/scan_insert.sum
 
 # Placement
 $(BUILD)/global_place.sum: $(BUILD)/3_scan.odb flow/global_place.tcl constraints/func.sdc $(COMMON)
-$(BUILD)/scan_stitch.sum: $(BUILD)/4_1_global_place.odb flow/scan_stitch.tcl constraints/func.sdc $(COMMON)
+$(BUILD)/spares.sum: $(BUILD)/4_1_global_place.odb flow/spares.tcl constraints/func.sdc $(COMMON)
+$(BUILD)/scan_stitch.sum: $(BUILD)/4_1_spares.odb flow/scan_stitch.tcl constraints/func.sdc $(COMMON)
 $(BUILD)/repair.sum: $(BUILD)/4_2_scan_chains.odb flow/repair.tcl constraints/func.sdc $(COMMON)
 $(BUILD)/detail_place.sum: $(BUILD)/4_3_repair.odb flow/detail_place.tcl $(COMMON)
 $(BUILD)/report_place.sum: $(BUILD)/4_4_detail_place.odb flow/report_place.tcl constraints/func.sdc scripts/layout_image.py $(COMMON)
@@ -97,6 +98,9 @@ place: $(BUILD)/place_summary.txt
 
 $(BUILD)/4_1_global_place.odb: $(BUILD)/global_place.sum
 	$(call stage,global_place)
+
+$(BUILD)/4_1_spares.odb: $(BUILD)/spares.sum
+	$(call stage,spares)
 
 $(BUILD)/4_2_scan_chains.odb: $(BUILD)/scan_stitch.sum
 	$(call stage,scan_stitch)
@@ -115,10 +119,13 @@ $(BUILD)/place_summary.txt: $(BUILD)/report_place.sum
 # SDC warning, an open check_setup item, an illegal placement or an
 # unconnected supply, and the floorplan check holds the result to the
 # floorplan and scan targets.
-ci-flow: $(BUILD)/4_2_scan_chains.odb check-floorplan
+ci-flow: $(BUILD)/4_2_scan_chains.odb check-floorplan check-spares-faults
 
 check-floorplan: $(BUILD)/4_2_scan_chains.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-spares-faults: $(BUILD)/4_2_scan_chains.odb
+	tests/spares/run.sh
 
 # The checks that run on every landing: the model's own tests, the bench
 # with coverage and mutants on the RTL, the equivalence proof of the mutant

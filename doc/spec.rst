@@ -500,6 +500,81 @@ rails, M5 and M6 straps (over the macros, whose supplies are on M4), via
 stacks through M7 off the reserved tracks, and M8 and M9 straps with the
 block's supply pins on M9.
 
+ECO capacity
+------------
+
+The base layers carry groups of spare cells and decoupling capacitance, so
+that a late functional fix in either clock domain can be made in metal alone.
+The spares are not in the RTL. The flow adds them after global placement and
+fixes them before scan stitching, repair and legalization, so that no later
+step moves, resizes or removes them.
+
+Every group has the same mix, chosen for the fixes that control and datapath
+logic need. The kit has no 2:1 multiplexer, so a select is built from the
+AO22 and one of the inverters.
+
+==================  ========  ===========================================
+cell                per group use
+==================  ========  ===========================================
+SDFHx1 (LVT)        2         a register, the same scan flop as the design's
+ICGx1 (LVT)         1         a clock gate with test enable
+NAND2x1 (LVT)       2         two-input NAND
+NOR2x1 (LVT)        2         two-input NOR
+INVx1 (LVT)         3         inverter, or the select's complement
+BUFx2 (LVT)         2         buffer
+AOI21x1 (LVT)       1         AND-OR-invert
+AOI22x1 (LVT)       1         AND-OR-invert
+OAI21x1 (LVT)       1         OR-AND-invert
+OAI22x1 (LVT)       1         OR-AND-invert
+XOR2x1 (LVT)        1         exclusive OR
+AO22x1 (LVT)        1         2:1 select with an inverter
+TIELOx1 (RVT)       6         ties for the group's 44 inputs, 8 at most each
+==================  ========  ===========================================
+
+A group is 24 cells and 2.712 um2 in three rows, 3.40 um wide. Every input is
+tied low by a tie cell of its own group and every output is left open. The
+logic cells have the design's Vt (LVT), so a fix runs at the speed of the
+logic around it. The ties are RVT, a flavour that synthesis doesn't use for
+ties, so the tree stage's one-tie-per-load repair never splits them. Instance
+names are ``spare_G_KIND_K``, such as ``spare_041_nand2_1`` for the second
+NAND of group 41, and the tie nets are ``spare_G_tie_K``.
+
+The groups stand on a grid of 12 columns by 9 rows over the core, a pitch of
+19.575 um by 17.400 um. Each grid point takes the nearest free place within
+half a pitch, outside the macros and their halos, the hard blockages of the
+narrow channels and a band of 4.0 um along the core edge, where the pins
+enter. Six grid points lie inside macros and have no group. The two wide
+channels (the stripe channel of 12.96 um and the tile channel of 16.2 um)
+hold the pixel writer and the AXI write path, and their grid points keep
+their groups, since the writer's cells would otherwise be about 25 um from
+the nearest one. Two more groups stand at the centres of the 165 AHB
+registers and of the 337 registers of the crossings, for fixes on the
+hclk side. That makes 104 groups, 2,496 cells and 282.0 um2, 2.0% of release
+1.1's standard-cell area of 13,987 um2.
+
+Any point of a regular grid lies within half the pitch's diagonal, 13.1 um,
+of a grid point. The largest distance from a functional cell to the nearest
+group, measured on the final layout, is given in the run record of the
+release. The flow's checks hold it to 20 um.
+
+The spare flops' clock pins are tied low like their other inputs. They add
+no load to the trees and no clock power, which a spare clock gate on the
+tree would (its clock pin switches on every cycle), and so nothing has to be
+taken away when a fix uses them. An ECO that uses a spare flop joins its
+clock pin to the nearest leaf net of its clock. A leaf buffer (BUFx12 at TT)
+slows by about 0.32 ps per fF, so one more clock pin and up to 20 um of wire,
+about 4 to 5 fF, delay that leaf's registers by about 1.5 ps. The ECO has to
+check port-register skew again when the leaf drives a port register. A flop
+with its clock tied can't shift, so the spare flops are on no scan chain and
+the chains keep their lengths. An ECO that needs a used spare flop in test
+joins it to a chain in metal.
+
+The fill after routing uses the kit's DECAP cells (DECAPx10 down to DECAPx1,
+RVT) wherever they fit and FILLER cells in the gaps of one to three sites.
+The counts and areas are in the run record. The ECO stage of the flow may
+still remove and place fill again, but a later metal-only ECO must leave
+every base-layer cell where it is, fill and decap included.
+
 RTL freeze
 ==========
 

@@ -23,6 +23,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set tie_masters {}
 foreach inst [$block getInsts] {
+  # Spare groups' tie cells must never be split or moved. They are RVT, a
+  # flavour that synthesis does not use, so their master is never repaired.
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match TIE* $master] && $master ni $tie_masters} {
     lappend tie_masters $master
@@ -44,97 +47,6 @@ foreach inst [$block getInsts] {
     $pin disconnect
   }
 }
-
-# Clock gates at their registers
-# This is off in the release flow, and run 20 tried it with 800. A gate whose
-# registers spread over more than 60 um is then cloned, one clone for each
-# 800 registers and at most four, split by k-means on the register
-# locations, and every gate moves to the centre of its registers.
-set gate_clone_registers 0
-
-proc register_centre {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-set clones 0
-set gates {}
-foreach inst [$block getInsts] {
-  if {$gate_clone_registers > 0 && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  set gclk [[$gate findITerm GCLK] getNet]
-  set sinks [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
-  set span [ord::dbu_to_microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
-  set count [expr {min(4, ($span > 60) ? ([llength $sinks] + $gate_clone_registers - 1) / $gate_clone_registers : 1)}]
-  if {$count > 1} {
-    set centres {}
-    for {set k 0} {$k < $count} {incr k} {
-      set index [expr {$k * [llength $sinks] / $count}]
-      lappend centres [list [lindex [lsort -integer $xs] $index] [lindex $ys $index]]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-      set groups [lrepeat $count {}]
-      foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set best 0
-        set best_distance 1e18
-        for {set k 0} {$k < $count} {incr k} {
-          lassign [lindex $centres $k] cx cy
-          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-          if {$distance < $best_distance} {
-            set best $k
-            set best_distance $distance
-          }
-        }
-        lset groups $best [concat [lindex $groups $best] [list $iterm]]
-      }
-      set centres [lmap group $groups {expr {[llength $group] ? [register_centre $group] : {0 0}}}]
-    }
-    for {set k 1} {$k < $count} {incr k} {
-      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$k]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block [$gclk getName]_clone_$k]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
-      foreach iterm [lindex $groups $k] {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      incr clones
-    }
-  }
-}
-
-set gates {}
-foreach inst [$block getInsts] {
-  if {$gate_clone_registers > 0 && [string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
-}
-foreach gate $gates {
-  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  lassign [register_centre $sinks] x y
-  $gate setLocation [expr {round($x)}] [expr {round($y)}]
-  $gate setPlacementStatus PLACED
-}
-if {[llength $gates]} {
-  global_connect
-  detailed_placement
-}
-puts "cts clock_gate_clones $clones gates_moved [llength $gates]"
 
 # Trees
 # A leaf of at most 12 registers within 20 um keeps its routed wire short

@@ -6,6 +6,40 @@ source flow/open.tcl
 source flow/settings.tcl
 source flow/stage_report.tcl
 
+# Timing after the round
+# Extraction drops the router's patches, so it follows the write. A round
+# with no changes is timed as well. Below the specification's hold margin at
+# either corner the database is deleted before the stage fails, so that make
+# never takes the stage as done. Only the functional constraints are loaded,
+# and shift-mode hold is left to sign-off.
+proc time_round {} {
+  set ::clock_tree_built 1
+  read_constraints constraints/func.sdc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/eco_after.spef
+  file delete -force rmsc.totCap
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/eco_after.spef
+  }
+  report_stage "eco after"
+
+  set hold_margin 8.0
+  foreach corner $::corners {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner] 0]
+    if {$path eq ""} {
+      file delete -force $::build/5_3_eco.odb
+      error "eco_route: no hold path found at the $corner corner"
+    }
+    set slack [get_property $path slack]
+    if {$slack < $hold_margin} {
+      file delete -force $::build/5_3_eco.odb
+      error [format "eco_route: hold slack %.2f ps at the %s corner is below the %.1f ps margin" \
+        $slack $corner $hold_margin]
+    }
+  }
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -13,6 +47,7 @@ source flow/eco_changes.tcl
 set changes [read_eco_changes $build/eco_changes.txt]
 if {![llength $changes]} {
   write_db $build/5_3_eco.odb
+  time_round
   puts "eco_route no changes, database unchanged"
   exit
 }
@@ -76,9 +111,35 @@ close $report
 puts "eco_route drc_markers $markers"
 
 # Fill and supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The same masters as after the detailed route
+set fill_masters {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
+
+set decap_cells 0
+set decap_area 0.0
+set filler_cells 0
+set filler_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $fill_masters} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match DECAP* [$master getName]]} {
+    incr decap_cells
+    set decap_area [expr {$decap_area + $area}]
+  } else {
+    incr filler_cells
+    set filler_area [expr {$filler_area + $area}]
+  }
+}
+puts [format "eco_route decap_cells %d area_um2 %.1f filler_cells %d area_um2 %.1f" \
+  $decap_cells $decap_area $filler_cells $filler_area]
 
 # Open nets
 set open_nets 0
@@ -92,16 +153,4 @@ if {$open_nets} {
   error "eco_route: $open_nets nets have no wires"
 }
 write_db $build/5_3_eco.odb
-
-# Timing after the round
-# Extraction drops the router's patches, so it follows the write.
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_after.spef
-file delete -force rmsc.totCap
-foreach corner $corners {
-  read_spef -corner $corner $build/eco_after.spef
-}
-report_stage "eco after"
+time_round

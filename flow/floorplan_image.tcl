@@ -37,6 +37,9 @@ proc unit_of {inst} {
     return flow
   }
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    return spares
+  }
   if {[regexp $::flow_leaf $name]} {
     return flow
   }
@@ -74,4 +77,5 @@ foreach {pattern unit} $units {
   puts [format "picture %-16s %7d" $unit [dict get $counts $unit]]
 }
 puts [format "picture %-16s %7d" flow [dict get $counts flow]]
+puts [format "picture %-16s %7d" spares [expr {[dict exists $counts spares] ? [dict get $counts spares] : 0}]]
 puts [format "picture %-16s %7d" macro [dict get $counts macro]]

@@ -29,31 +29,6 @@ if {$obstructions != $expected} {
   error "global_route: $obstructions reserved M7 obstructions, expected $expected"
 }
 
-# Clock trunk
-# This is off in the release flow, and run 19 tried it. Tree nets that drive
-# no register then get twice the width and spacing on the clock layers, for
-# lower resistance and coupling.
-set trunk_rule 0
-set trunk_nets 0
-if {$trunk_rule} {
-  create_ndr -name clock_trunk -spacing {*2} -width {*2}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
-            && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers == 0} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunk_nets
-    }
-  }
-}
-puts "global_route clock_trunk_nets $trunk_nets"
-
 # Route
 # The platform's adjustment of a quarter of each layer's capacity.
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -95,12 +95,27 @@ proc read_constraints {sdc} {
 
 # Timing set-up check
 # An unconstrained endpoint, an unclocked register, a loop or a clock that
-# reaches a register twice stops the stage.
+# reaches a register twice stops the stage. The spare flops' clock pins are
+# tied low on purpose, so they alone are taken out of the unclocked list.
 proc check_constraints {} {
   utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
   set log [string trim [utl::teeStringEnd]]
-  if {$log ne ""} {
-    error "check_setup found problems"
+  utl::teeStringBegin
+  check_setup -verbose -no_clock
+  set unclocked {}
+  set spares 0
+  foreach line [split [utl::teeStringEnd] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There are * unclocked register/latch pins." $line]} continue
+    if {[regexp {^spare_[0-9]+_sdfh_[0-9]+/CLK$} $line]} {
+      incr spares
+    } else {
+      lappend unclocked $line
+    }
+  }
+  puts "check_setup spare flop clock pins left unclocked: $spares"
+  if {$log ne "" || [llength $unclocked]} {
+    error "check_setup found problems: $log [join $unclocked]"
   }
 }

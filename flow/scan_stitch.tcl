@@ -1,6 +1,6 @@
 # Scan chains, stitched by location after global placement
 
-set input 4_1_global_place.odb
+set input 4_1_spares.odb
 source flow/open.tcl
 source flow/settings.tcl
 
@@ -30,9 +30,10 @@ proc clock_root {inst} {
 }
 
 # Scan flops by clock
+# Spare flops have their clock pins tied low and stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     dict lappend flops [clock_root $inst] [list $x $y $inst]
   }

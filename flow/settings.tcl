@@ -47,3 +47,30 @@ set hclk_chain 0
 
 # Placement
 set place_density 0.60
+
+# Spares
+# Groups of spare cells for a metal-only ECO stand on a grid of 12 columns
+# by 9 rows over the core, each group in three rows of cells. A grid point
+# inside a macro, halo, blockage or the band along the core edge moves to the
+# nearest free place within half a pitch, or has no group. Two more groups
+# stand at the centres of the AHB registers and of the crossings.
+set spare_columns 12
+set spare_rows 9
+set spare_group_rows 3
+set spare_edge_band 4.0
+set spare_reach_limit 20.0
+
+# About 2% of release 1.1's standard-cell area of 13,987 um2
+set spare_area_range {250.0 310.0}
+set spare_mix {
+  SDFHx1_ASAP7_75t_L 2 ICGx1_ASAP7_75t_L 1
+  NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 3 BUFx2_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+}
+
+# Every spare input is tied low, by tie cells of the group that drive at most
+# eight pins each. They are of a Vt flavour that synthesis doesn't use for
+# ties, so the tree stage's one-tie-per-load repair never reaches them.
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 8

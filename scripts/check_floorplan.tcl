@@ -258,9 +258,10 @@ proc clock_root {inst} {
   return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
 }
 
+# Spare flops are scan flops on no chain, so they are left out.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -283,6 +284,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     if {$next eq "" || $length > $scan_flops} {
       break
+    }
+    if {[string match spare_* [$next getName]]} {
+      lappend bad "$chain:[$next getName]"
     }
     dict set clocks [clock_root $next] 1
     set last $next
@@ -310,6 +314,9 @@ foreach inst [$block getInsts] {
   }
 }
 check supply_pins [expr {$floating == 0}] "$floating supply pins on no net"
+
+# Spare cells
+source scripts/check_spares.tcl
 
 puts "floorplan check: $misses misses"
 exit [expr {$misses > 0}]

@@ -21,14 +21,23 @@ proc area_of {master} {
 }
 
 # Cells by Vt
-# Taps and fill are left out, since they carry no logic.
+# Taps, fill and the spare cells are left out, since they carry no logic.
+# The spares still count in the cell area.
 set counts [dict create R 0 L 0 SL 0]
 set cell_area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [area_of $master]}]
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_cell_area [expr {$spare_cell_area + [area_of $master]}]
+    set cell_area [expr {$cell_area + [area_of $master]}]
     continue
   }
   if {[$master getType] ne "CORE"} {
@@ -44,6 +53,8 @@ set share [expr {100.0 * [dict get $counts SL] / $cells}]
 check slvt_share [expr {$share <= 35.0}] \
   [format "%.1f%% of %d cells (RVT %d, LVT %d, SLVT %d), limit 35%%" $share $cells \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
+puts [format "info spare_cells              %d cells of %.1f um2, out of the Vt counts, in the cell area" \
+  $spare_cells $spare_cell_area]
 
 # Outline
 # The core keeps the floorplan's size and aspect, and the final utilization
@@ -66,6 +77,9 @@ check start_utilization [expr {[dict get $floorplan utilization] <= $utilization
   [format "%.1f%% at the floorplan, target %.0f%%" [expr {100 * [dict get $floorplan utilization]}] [expr {100 * $utilization}]]
 puts [format "info final_utilization        %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / ($width * $height)}] $cell_area $macro_area [expr {$width * $height}]]
+
+# Spare cells
+source scripts/check_spares.tcl
 
 if {$misses} {
   puts "check_layout: $misses misses"

@@ -93,13 +93,12 @@ while {[llength $front]} {
 
 # Activity of tree cells that the reference lacks
 # With TREE_ACTIVITY=root every tree cell takes its root's activity, for a
-# tree built anew since the reference run, and a cloned clock gate's root is
-# the gate that it was cloned from.
+# tree built anew since the reference run.
 set from_root [expr {[info exists ::env(TREE_ACTIVITY)] && $::env(TREE_ACTIVITY) eq "root"}]
 set added 0
 dict for {name info} $tree_cells {
   lassign $info root level master clock
-  set source [expr {$root eq $clock ? $clock : "[regsub {_clone_[0-9]+$} $root {}]/GCLK"}]
+  set source [expr {$root eq $clock ? $clock : "$root/GCLK"}]
   if {![annotated $source]} {
     set source $clock
   }
@@ -113,16 +112,34 @@ dict for {name info} $tree_cells {
 # Power by group
 # The groups are the sign-off's: a cell that drives a clock is on the clock
 # network, a register or latch is sequential, and the rest is combinational.
+# Cells without a Liberty view (fill, decaps and taps) are counted apart and
+# left out of the groups.
 set registers [dict create]
 foreach inst [all_registers -cells] {
   dict set registers [[sta::sta_to_db_inst $inst] getName] 1
 }
 set groups [dict create]
+set has_liberty [dict create]
+set left_out [dict create fill 0 decap 0 tap 0 other 0]
 set scene [sta::cmd_scene]
 foreach inst [sta::network_leaf_instances] {
   set db_inst [sta::sta_to_db_inst $inst]
   set name [$db_inst getName]
-  if {[[$db_inst getMaster] isBlock]} {
+  set master [$db_inst getMaster]
+  set master_name [$master getName]
+  if {![dict exists $has_liberty $master_name]} {
+    dict set has_liberty $master_name [expr {[sta::find_liberty_cell $master_name] ne "NULL"}]
+  }
+  if {![dict get $has_liberty $master_name]} {
+    switch -glob -- [$master getType]/$master_name {
+      CORE_WELLTAP/* {dict incr left_out tap}
+      CORE_SPACER/DECAP* {dict incr left_out decap}
+      CORE_SPACER/* {dict incr left_out fill}
+      default {dict incr left_out other}
+    }
+    continue
+  }
+  if {[$master isBlock]} {
     set group macro
   } elseif {[dict exists $tree_cells $name]} {
     set group clock
@@ -152,6 +169,8 @@ foreach group {clock sequential combinational macro} {
   }
 }
 say [format "  standard cells total %.3f" $standard]
+say [format "  physical-only cells left out: fill %d decap %d tap %d other %d" \
+  {*}[dict values $left_out]]
 
 # Trees by level
 # Each level of each tree gives its cells by master, their power, the mean

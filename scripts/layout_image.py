@@ -26,6 +26,7 @@ UNITS = [
     ("ahb_registers", "AHB registers", 0xedc948),
     ("crossings", "crossings, resets", 0xd37295),
     ("flow", "added by the flow", 0x5a5a5a),
+    ("spares", "spare groups", 0xffffff),
 ]
 
 # Other kinds, such as the first hierarchy level that the placement report
@@ -110,7 +111,7 @@ def main():
     labels = {unit: known[unit][0] for unit in units}
     style = {"die": (BACKGROUND, 0x909090, 0), "macro": (*MACRO, 0), "pin": (PIN, PIN, 0), "text": (TEXT, TEXT, 0)}
     style.update({unit: (known[unit][1], known[unit][1], 0) for unit in units})
-    order = ["die"] + sorted(units, key=lambda unit: unit != "flow") + ["macro", "pin", "text"]
+    order = ["die"] + sorted(units, key=lambda unit: (unit == "spares", unit != "flow")) + ["macro", "pin", "text"]
     layers = {kind: layout.layer(number + 1, 0, kind) for number, kind in enumerate(order)}
 
     # Die, cells and macros
