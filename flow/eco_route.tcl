@@ -111,35 +111,8 @@ close $report
 puts "eco_route drc_markers $markers"
 
 # Fill and supplies
-# The same masters as after the detailed route
-set fill_masters {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-
-set decap_cells 0
-set decap_area 0.0
-set filler_cells 0
-set filler_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $fill_masters} continue
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[string match DECAP* [$master getName]]} {
-    incr decap_cells
-    set decap_area [expr {$decap_area + $area}]
-  } else {
-    incr filler_cells
-    set filler_area [expr {$filler_area + $area}]
-  }
-}
-puts [format "eco_route decap_cells %d area_um2 %.1f filler_cells %d area_um2 %.1f" \
-  $decap_cells $decap_area $filler_cells $filler_area]
+source flow/fill.tcl
+place_fill eco_route
 
 # Open nets
 set open_nets 0
