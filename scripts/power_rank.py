@@ -17,6 +17,8 @@ def kind_of(name, cell):
         return None
     if cell.startswith("fakeram"):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare cell"
     if cell.startswith("ICG"):
         return "clock gate"
     if tree_buffer(name):
@@ -31,6 +33,8 @@ def kind_of(name, cell):
 
 
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spares"
     # Tree buffers carry the name of the clock net they drive.
     match = re.match(r"(?:clkbuf|delaybuf)_(?:leaf_)?[\d_]*(?:_?f_)?(u_\w+)", name)
     if match:
@@ -84,7 +88,7 @@ def main():
                 masters[cell][1] += power
 
     print(f"Power of {args.instances}, ranked by scripts/power_rank.py")
-    print(f"total {total * 1e3:.3f} mW without filler and tap cells\n")
+    print(f"total {total * 1e3:.3f} mW without fill, decap and tap cells\n")
     table("by cell kind", kinds, total, args.rows)
     table("by unit", units, total, args.rows)
     table("clock tree buffers by the clock they drive", trees, total, args.rows)
