@@ -570,7 +570,10 @@ the chains keep their lengths. An ECO that needs a used spare flop in test
 joins it to a chain in metal.
 
 The fill after routing uses the kit's DECAP cells (DECAPx10 down to DECAPx1,
-RVT) wherever they fit and FILLER cells in the gaps of one to three sites.
+in all three flavours) wherever they fit and FILLER cells in the gaps of one
+to three sites. The filler keeps each fill cell to the flavour of the cell on
+its left, so with one flavour of decap only that flavour's gaps would take
+decaps.
 The counts and areas are in the run record. The ECO stage of the flow may
 still remove and place fill again, but a later metal-only ECO must leave
 every base-layer cell where it is, fill and decap included.

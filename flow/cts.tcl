@@ -331,12 +331,6 @@ foreach inst [$block getInsts] {
 puts "cts tree_cells_moved_to_lvt $flavour_swaps"
 estimate_parasitics -placement
 
-# Scan chains in leaf order
-source flow/scan_reorder.tcl
-
-# Port registers
-source flow/port_balance.tcl
-
 # Best select's result gate
 # The cost compare from the matchers' best-cost registers into best select's
 # winner registers is the block's worst setup path, and the result gate's
@@ -347,6 +341,10 @@ source flow/port_balance.tcl
 # trial that went on until the two sides were even took four buffers, and
 # the hold buffers that the later capture needed on the short paths from
 # the matchers then cost more setup than the skew had returned.
+# The buffers go in before the scan chains are restitched and the port
+# registers balanced, since both pick registers by their clock arrival, and
+# a winner register chosen as a chain end before the buffers came out up to
+# 49 ps after the mean arrival at SS.
 proc gated_registers {gate} {
   set pins {}
   set front [list [[$gate findITerm GCLK] getNet]]
@@ -405,6 +403,12 @@ for {set added 0} {$added < 4} {incr added} {
   }
 }
 puts "cts result_gate_buffers $added"
+
+# Scan chains in leaf order
+source flow/scan_reorder.tcl
+
+# Port registers
+source flow/port_balance.tcl
 
 # Constraints against the built tree
 # The port delays now take the register nearest the mean arrival as their

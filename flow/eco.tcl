@@ -105,14 +105,25 @@ close $file
 # slack at SS and FF, in both modes, with the routed parasitics. The target
 # stands 0.5 ps above the 8 ps bar, since sign-off's own extraction read one
 # scan path 0.08 ps lower than this one did.
+# Paths from an input port aim higher. In run 22 sign-off read the path from
+# pix_data[29] at FF at 7.43 ps, 2.1 ps below this session's 9.5 ps.
 set hold_target 8.5
+set port_hold_target 11.0
 set hold_ends [dict create]
 set hold_pins [dict create]
-foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
+set hold_targets [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $port_hold_target \
                 -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  set target $hold_target
+  if {[string first / [get_full_name [get_property $path startpoint]]] < 0} {
+    set target $port_hold_target
+  }
+  if {$slack >= $target} continue
   set pin [get_property $path endpoint]
-  dict set hold_ends [get_full_name $pin] [get_property $path slack]
+  dict set hold_ends [get_full_name $pin] $slack
   dict set hold_pins [get_full_name $pin] $pin
+  dict set hold_targets [get_full_name $pin] $target
 }
 puts "eco $corner $mode hold_endpoints_below_target [dict size $hold_ends]"
 
@@ -132,7 +143,7 @@ dict for {name slack} $hold_ends {
     continue
   }
   set count 0
-  while {$count < 2 && [get_property $pin slack_min] < $hold_target} {
+  while {$count < 2 && [get_property $pin slack_min] < [dict get $hold_targets $name]} {
     insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
       -buffer_name eco_hold_probe_$added -net_name eco_hold_probe_net_$added
     incr count
