@@ -9,12 +9,11 @@ the owner of the level above. The ports and registers are described in
 specification*.
 
 Every measured figure here names the run that gave it. The figures come
-from run 21, the release run of release 1.1: one ``make signoff`` of commit
-b44f79a with the release bars, from a clean checkout into an empty build
-folder, recorded in *Hold margin, clock trials and release 1.1, runs 18 to
-21*. Every
-stage from synthesis to the views was built in that run, and every check of
-the sign-off command and of the project passed on it. The die is 238.14 x
+from run 23, the release run of release 1.2: one ``make signoff`` of commit
+1adf753 with the release bars, from a clean checkout into an empty build
+folder, recorded in *Spare cells, decap and release 1.2, runs 22 and 23*.
+Every stage from synthesis to the views was built in that run, and every
+check of the sign-off command and of the project passed on it. The die is 238.14 x
 158.76 um, with the origin at its lower-left corner.
 
 Hand-off views
@@ -47,7 +46,7 @@ empty cells named ``fakeram_256x64`` and ``fakeram7_256x32``, since the kit
 has no layout for them.
 
 ASAP7 has one extraction rule set, so the three SPEF files are one
-extraction under three names. In run 21 the wire capacitance was 70.49 pF
+extraction under three names. In run 23 the wire capacitance was 71.39 pF
 at every corner.
 
 The committed constraints take their port budgets from the mean clock
@@ -59,11 +58,12 @@ model takes the slow clock-to-output and hides hold misses at the top level.
 It is written from its mode's constraints without ``set_driving_cell``, since the clock
 port's driving cell would otherwise be counted into every arc.
 
-Run 17 wrote all twelve views. ``scripts/check_views.py`` then compared
+Run 23 wrote all twelve views. ``scripts/check_views.py`` then compared
 the abstract, the netlist and the four timing models with each other and
 with the port table of the interface, and found no error. The mean
-clock-to-output of the func models was 487.5 ps at SS, 343.3 ps at TT and
-261.2 ps at FF, against 488.3, 348.2 and 268.9 ps in release 1.0. The shift
+clock-to-output of the func models was 507.5 ps at SS, 356.1 ps at TT and
+270.0 ps at FF, against 487.5, 343.3 and 261.2 ps in release 1.1 (run 17),
+since the clock tree of release 1.2 is about 19 ps longer at SS. The shift
 model now times every register behind a clock gate, since the flow reads
 the clock gates' views as sign-off does. Run 7 had written only the func models at SS and FF and
 plain copies of the committed constraints.
@@ -72,12 +72,12 @@ Pins
 ====
 
 Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges, on whole tracks. Positions below are read from run 21's final
+south edges, on whole tracks. Positions below are read from run 23's final
 DEF, with y for the west and east edges and x for the north and south edges.
-They are the same as in runs 7, 12 and 15.
+Run 23's final DEF has every pin listed here at the same place.
 
 ======  ============================================  =====  =====================
-edge    ports                                         layer  position, run 21 (um)
+edge    ports                                         layer  position, run 23 (um)
 ======  ============================================  =====  =====================
 west    ``ahb_*`` and ``irq`` (87 pins)               M4     y 5.100 to 25.740
 west    ``hclk``, ``hresetn``                         M4     y 27.084, 28.044
@@ -127,45 +127,46 @@ the external delays above, like skew. The timing models count from the
 clock pins, so their arcs already contain the block's own tree.
 
 The table gives the mean arrival and the worst distance of a port register
-from that mean, at each corner, from run 21's sign-off clocks check. The
+from that mean, at each corner, from run 23's sign-off clocks check. The
 shift mode gave the same figures.
 
 =========  ======  ====================  ========================  ===============
-clock      corner  mean arrival, run 21  port-register skew,       sign-off limit
-                   (balance target)      run 21
+clock      corner  mean arrival, run 23  port-register skew,       sign-off limit
+                   (balance target)      run 23
 =========  ======  ====================  ========================  ===============
-core_clk   SS      379.5 ps              27.4 ps                   44.45 ps
-core_clk   TT      273.1 ps              24.7 ps                   44.45 ps
-core_clk   FF      214.2 ps              22.9 ps                   44.45 ps
-hclk       SS      160.0 ps              10.5 ps                   125 ps
-hclk       TT      113.9 ps              7.7 ps                    125 ps
-hclk       FF      87.7 ps               6.1 ps                    125 ps
+core_clk   SS      398.3 ps              24.0 ps                   44.45 ps
+core_clk   TT      285.8 ps              16.0 ps                   44.45 ps
+core_clk   FF      223.7 ps              10.2 ps                   44.45 ps
+hclk       SS      159.4 ps              11.5 ps                   125 ps
+hclk       TT      113.6 ps              8.3 ps                    125 ps
+hclk       FF      87.5 ps               6.6 ps                    125 ps
 =========  ======  ====================  ========================  ===============
 
 The sign-off limit is 5% of the functional period, and 500 ps in shift. The
 specification holds the port-register skew to 30 ps at every corner in both
-modes (*Budgets and sizes*), and run 21 meets that everywhere. The worst
-port register is one of best select's winner registers,
-``winner_offset[3]``, the first register of the chain of ``scan_in[12]``,
-clocked 27.4 ps after the mean at SS. A buffer ahead of best select's
-result gate delays that whole tree, to return skew to the block's worst
-setup paths. In release 1.0 the worst was an AXI read-data register at
-22.3 ps. The setup and hold checks were made with each port register's
-real arrival.
+modes (*Budgets and sizes*), and run 23 meets that everywhere. The worst
+port register is the ``pix_ready`` register, clocked 24.0 ps after the mean
+at SS. A buffer ahead of best select's result gate delays that whole tree,
+to return skew to the block's worst setup paths, and the scan chains now
+begin and end on registers chosen after that buffer, so none of the winner
+registers is a port register. In release 1.1 the worst was
+``winner_offset[3]`` at 27.4 ps, and in release 1.0 an AXI read-data
+register at 22.3 ps. The setup and hold checks were made with each port
+register's real arrival.
 
-The project's own clock report of run 21, made with the flow's extraction,
+The project's own clock report of run 23, made with the flow's extraction,
 reads the mean arrival about 7% higher at every corner, for example
-406.6 ps against 379.5 ps for ``core_clk`` at SS. Its port-register skew is
+426.5 ps against 398.3 ps for ``core_clk`` at SS. Its port-register skew is
 within 1 ps of the sign-off figures. We take the sign-off figures as the
 balance target, since the port budgets were signed off against them.
 
-Both trees are built of LVT cells only. Release 1.1 sizes each tree buffer
-to its load: of the 2,569 tree buffers, 1,412 are BUFx3, 295 BUFx4, 283
-BUFx2, 183 BUFx5, 203 BUFx12 and the rest BUFx6f to BUFx10, where release
-1.0 had 2,589 BUFx12. The worst clock-pin slew at a register was 45.3 ps at
-TT, against the sign-off limit of 60 ps and the project's 55 ps. The
-sign-off command read a global skew of 152 ps at SS, against 156 ps in
-release 1.0.
+Both trees are built of LVT cells only. Since release 1.1 each tree buffer
+is sized to its load: of run 23's 2,578 tree buffers, 1,413 are BUFx3, 293
+BUFx4, 287 BUFx2, 186 BUFx5, 202 BUFx12 and the rest BUFx6f to BUFx10,
+where release 1.0 had 2,589 BUFx12. The worst clock-pin slew at a register
+was 41.9 ps at TT, against the sign-off limit of 60 ps and the project's
+55 ps. The sign-off command read a global skew of 122 ps at SS, against
+152 ps in release 1.1 and 156 ps in release 1.0.
 
 The two clocks are asynchronous to each other. In the functional mode
 ``core_clk`` has a period of 889 ps and ``hclk`` 2.5 ns, and in shift both
@@ -178,24 +179,26 @@ Flat timing at the top level reads a block's own hold paths a few ps worse
 than the block alone does. The block therefore keeps 8 ps of hold slack on
 its own paths at SS and FF with the flow's extraction. The ECO stage times
 each corner and mode in a session of its own and gives every endpoint below
-that a buffer. In run 21 it put 224 buffers on 222 endpoints. The sign-off
+that a buffer. In run 23 it put 255 buffers on 250 endpoints. The sign-off
 command then read the hold paths as follows, the same in both modes.
 
 =======  ==========================  =====================================
 corner   worst hold, block paths     worst hold, input ports
 =======  ==========================  =====================================
-SS       +13.5 ps                    +34.8 ps, ``ahb_hsize[1]``
-TT       +10.8 ps                    +18.7 ps, ``ahb_hsize[1]``
-FF       +8.5 ps                     +11.1 ps, ``scan_in[0]``
+SS       +12.9 ps                    +22.1 ps, ``scan_in[14]``
+TT       +11.0 ps                    +15.5 ps, ``scan_in[10]``
+FF       +8.5 ps                     +9.4 ps, ``axi_rdata[70]``
 =======  ==========================  =====================================
 
 The input ports are held to their budgets, an earliest arrival at the
-clock's mean arrival, and now keep the same 8 ps as the block's own paths.
-The ECO aims at 8.5 ps, since in run 17 sign-off's extraction read one scan
-path 0.08 ps lower than the flow's did and left it at 7.92 ps at FF.
-In release 1.0 the ECO timed both corners in one session, the fast
-corner's clock latency through the clock gates took slow delays there, and
-the ``scan_in`` ports kept only 1.5 ps at FF.
+clock's mean arrival, and keep the same 8 ps as the block's own paths.
+The ECO aims at 8.5 ps on the block's paths, since in run 17 sign-off's
+extraction read one scan path 0.08 ps lower than the flow's did and left it
+at 7.92 ps at FF. On paths from an input port it aims at 11 ps, since in
+run 22 sign-off read the path from ``pix_data[29]`` 2.1 ps below the ECO's
+own figure, at 7.43 ps. In release 1.0 the ECO timed both corners in one
+session, the fast corner's clock latency through the clock gates took slow
+delays there, and the ``scan_in`` ports kept only 1.5 ps at FF.
 
 Resets
 ======
@@ -240,7 +243,7 @@ Supplies and IR drop
 ====================
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 1.6 um
-wide and running the full height of the die (in run 21 from y = 1.071 to
+wide and running the full height of the die (in run 23 from y = 1.071 to
 157.689 um). Each net has 11 straps at a pitch of 21.696 um, VDD from
 x = 4.080 um and VSS from x = 2.352 um, so each VSS strap sits 1.728 um
 west of its VDD strap. Inside the block, M8 straps at a pitch of 21.6 um
@@ -256,7 +259,7 @@ so the top level feeds every strap along its whole length and keeps its own
 drop within what the chip's budget leaves after the block's 3%.
 
 =======  ==========================  ============
-rail     static drop, run 21         limit
+rail     static drop, run 23         limit
 =======  ==========================  ============
 VDD      1.95% (13.6 mV), estimate   3% (21 mV)
 VSS      1.89% (13.2 mV), estimate   3% (21 mV)
@@ -269,7 +272,7 @@ Reserved M7 tracks
 ==================
 
 M7 runs vertically, and the top level runs its sensor and DMA buses over
-the block on one M7 track in three. The block's M7 track grid (run 21's
+the block on one M7 track in three. The block's M7 track grid (run 23's
 final DEF) starts at x = 0.016 um with a pitch of 0.064 um, 3,721 tracks in
 all. Every third track from the first is reserved, so the reserved tracks
 lie at x = 0.016 + 0.192 k um for k = 0 to 1,240, that is 1,241 tracks from
@@ -286,34 +289,36 @@ the outline, since M6 and M8 are obstructed there. To line the reserved
 tracks up with its own M7 tracks, the top level places the block at an x
 that is a whole number of M7 pitches from its own track origin.
 
-On run 21's views ``scripts/check_abstract.py`` found all 1,241 reserved
+On run 23's views ``scripts/check_abstract.py`` found all 1,241 reserved
 tracks open in the abstract and all 2,480 other tracks obstructed, and
-``scripts/check_reserved_tracks.py`` found none of the 1,327 M7 shapes of
+``scripts/check_reserved_tracks.py`` found none of the 1,366 M7 shapes of
 the GDS on a reserved track. The block's own signal wiring on M7 was
-36.096 um in run 21.
+150.7 um in run 23, against 36.1 um in run 21.
 
 Power on the workload
 =====================
 
-Run 17 gave 70.86 mW on the testbench's workload run, an estimate. The
+Run 23 gave 71.01 mW on the testbench's workload run, an estimate. The
 figure comes from the final netlist with extracted parasitics at TT in the
 functional mode, with ``core_clk`` at 889 ps and ``hclk`` at 2.5 ns and the
 activity of every pin from the workload simulation (9,475.7 ns). That
 simulation has no cell delays, so glitch power is left out.
 
-=======================  ================  ======================
-group                    run 21 (mW)       release 1.0, run 15
-=======================  ================  ======================
-macros                   48.12             48.12
-sequential               9.77              9.74
-combinational            7.94              7.96
-clock network            5.02              8.19
-standard cells           22.74             25.89
-total                    70.86             74.01
-=======================  ================  ======================
+=======================  ================  ================  ======================
+group                    run 23 (mW)       release 1.1,      release 1.0, run 15
+                                           run 21
+=======================  ================  ================  ======================
+macros                   48.12             48.12             48.12
+sequential               9.77              9.77              9.74
+combinational            8.04              7.94              7.96
+clock network            5.08              5.02              8.19
+standard cells           22.88             22.74             25.89
+total                    71.01             70.86             74.01
+=======================  ================  ================  ======================
 
-Release 1.1 holds the clock network to 6.0 mW and the standard cells to
-23.0 mW, as goals that the sign-off command judges. The clock network is
+Since release 1.1 the clock network is held to 6.0 mW and the standard cells
+to 23.0 mW, as goals that the sign-off command judges. The standard cells
+include the spare cells, whose leakage is 0.002 mW. The clock network is
 the tree buffers and the 87 clock gates. The registers' own clock pins
 count as sequential.
 
@@ -321,7 +326,7 @@ The fakeram macros have typical views only, with no power model beyond
 their Liberty. Their 48.12 mW is about 22.1 mW from that Liberty plus the
 specification's allowance of 4 mW for each 256x64 macro and 2 mW for the
 256x32, which is 26 mW for the seven. Leakage was 1.10 mW at TT in
-run 21. No run gave the power or the leakage at SS or FF.
+run 23. No run gave the power or the leakage at SS or FF.
 
 Scan
 ====
@@ -331,18 +336,19 @@ them by location after placement, which sets the length of each chain.
 After the clock tree it restitches every chain leaf by leaf in the tree's
 order, so that most neighbours in a chain share a clock leaf. The first and
 last registers of a chain are chosen near its pins from the registers
-clocked closest to the mean arrival. In run 21 the scan shift simulation
+clocked closest to the mean arrival. In run 23 the scan shift simulation
 shifted through all sixteen chains of the final netlist with no error.
 
 =======  ========  ======================  ===============================
-chain    clock     registers, run 21       pins
+chain    clock     registers, run 23       pins
 =======  ========  ======================  ===============================
 0        hclk      314                     ``scan_in[0]``, ``scan_out[0]``
 1 to 15  core_clk  1,445 each, but 1,446   ``scan_in[i]``, ``scan_out[i]``
                    in chains 4 and 12
 =======  ========  ======================  ===============================
 
-All 21,991 registers of run 21 are on a chain. Chain ``i`` enters and leaves
+All 21,991 registers of the design are on a chain in run 23, and the 208
+spare flops are on none (see *ECO capacity*). Chain ``i`` enters and leaves
 in the ``i``-th sixteenth of the south edge, with ``scan_out[i]`` 0.96 um
 east of ``scan_in[i]``. Chain 0 is nearest the AHB corner.
 
@@ -359,3 +365,87 @@ then, and the SDC gives each ``scan_in`` and ``scan_out`` pin only 100 ps
 outside the block against its chain's clock. The top level therefore ties
 the ``scan_in`` pins, or places its test multiplexers, next to the block,
 and loads the ``scan_out`` pins there too.
+
+ECO capacity
+============
+
+Release 1.2 puts spare cells and decoupling capacitance into the base
+layers, so that a late functional fix, in either clock domain and anywhere
+in the block, can be made by changing the metal layers alone. The plan and
+its derivation are in the specification, *Floorplan*, *ECO capacity*.
+
+Spare groups
+------------
+
+The block has 104 groups of 24 spare cells, 2,496 cells and
+282.0 um2 in all. Every group holds the same mix.
+
+==================  ========
+cell                per group
+==================  ========
+SDFHx1 (LVT)        2
+ICGx1 (LVT)         1
+NAND2x1 (LVT)       2
+NOR2x1 (LVT)        2
+INVx1 (LVT)         3
+BUFx2 (LVT)         2
+AOI21x1 (LVT)       1
+AOI22x1 (LVT)       1
+OAI21x1 (LVT)       1
+OAI22x1 (LVT)       1
+XOR2x1 (LVT)        1
+AO22x1 (LVT)        1
+TIELOx1 (RVT)       6
+==================  ========
+
+Their instances are named ``spare_G_KIND_K``, for example
+``spare_041_nand2_1`` for the second NAND of group 41, and they are in the
+final netlist ``rmsc.v`` and the GDS like every other cell. The groups 0 to
+101 stand on a grid of 12 columns by 9 rows, a pitch of 19.575 um by
+17.400 um, and groups 102 and 103 stand at the centres of the AHB registers
+and of the clock-domain crossings, for fixes on the hclk side. The flow
+writes every spare's master, place and group to
+``build/rmsc/spare_places.txt``, and the layout check compares the final
+layout with that file. In run 23 the largest distance from a functional
+cell to the nearest group was 11.82 um.
+
+Every input of a spare is tied low through one of its group's six tie
+cells, on nets named ``spare_G_tie_K`` with at most eight loads each, and
+every output is open. The spare flops' clock pins are tied low too, so the
+spares add no load and no power to either clock tree. The spares' leakage
+is counted in the standard-cell power below.
+
+A metal-only ECO
+----------------
+
+An ECO in metal alone uses the spares as follows.
+
+1. Choose spares from the group nearest the fix, and leave the tie cells in
+   place.
+2. Cut the spare's inputs from their tie net and join them to the fix's
+   nets. An input that the fix doesn't use stays tied.
+3. For a spare flop, join its clock pin to the nearest leaf net of its
+   clock. One more clock pin and up to 20 um of wire, about 4 to 5 fF, slow
+   that leaf by about 1.5 ps, so port-register skew is checked again when
+   the leaf also drives a port register. Its scan enable and scan input
+   stay tied low unless the flop has to shift, and then they join a chain
+   in metal.
+4. Route, extract and time the block again at SS and FF in both modes, with
+   the same 8 ps hold margin.
+
+The spare flops are on no scan chain, since a flop with its clock tied
+can't shift. The chains therefore keep the lengths given under *Scan*.
+
+Every base-layer cell stays where it is in such an ECO, the spares that it
+doesn't use, the fill, the decap cells and the taps included. The flow's
+own ECO stage removes and places the fill again, which is only allowed
+before the base layers are frozen.
+
+Decap and fill
+--------------
+
+The fill after routing takes the kit's DECAP cells wherever a gap of four
+sites or more is free, and FILLER cells in the rest. In run 23 the block
+held 75,508 decap cells in 15,352.0 um2 and 54,558 filler cells in
+1,142.7 um2. The kit's Liberty has
+no view of the DECAP cells, so their leakage is not in the power figures.

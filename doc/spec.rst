@@ -514,7 +514,7 @@ logic need. The kit has no 2:1 multiplexer, so a select is built from the
 AO22 and one of the inverters.
 
 ==================  ========  ===========================================
-cell                per group use
+cell                count     use
 ==================  ========  ===========================================
 SDFHx1 (LVT)        2         a register, the same scan flop as the design's
 ICGx1 (LVT)         1         a clock gate with test enable
@@ -553,9 +553,10 @@ hclk side. That makes 104 groups, 2,496 cells and 282.0 um2, 2.0% of release
 1.1's standard-cell area of 13,987 um2.
 
 Any point of a regular grid lies within half the pitch's diagonal, 13.1 um,
-of a grid point. The largest distance from a functional cell to the nearest
-group, measured on the final layout, is given in the run record of the
-release. The flow's checks hold it to 20 um.
+of a grid point. On the final layout of run 23, the release run of release
+1.2, the largest distance from a functional cell to the nearest group is
+11.82 um, from a cell at (59.89, 18.50) um. The flow's checks hold it to
+20 um.
 
 The spare flops' clock pins are tied low like their other inputs. They add
 no load to the trees and no clock power, which a spare clock gate on the
@@ -573,10 +574,10 @@ The fill after routing uses the kit's DECAP cells (DECAPx10 down to DECAPx1,
 in all three flavours) wherever they fit and FILLER cells in the gaps of one
 to three sites. The filler keeps each fill cell to the flavour of the cell on
 its left, so with one flavour of decap only that flavour's gaps would take
-decaps.
-The counts and areas are in the run record. The ECO stage of the flow may
-still remove and place fill again, but a later metal-only ECO must leave
-every base-layer cell where it is, fill and decap included.
+decaps. In run 23 the fill held 75,508 decap cells of 15,352.0 um2 and
+54,558 filler cells of 1,142.7 um2. The ECO stage of the flow may still
+remove and place fill again, but a later metal-only ECO must leave every
+base-layer cell where it is, fill and decap included.
 
 RTL freeze
 ==========

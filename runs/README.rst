@@ -261,3 +261,23 @@ that decided something.
      - 0
      - 13,987
      - ``release_run18_run21.rst``
+   * - run 22
+     - ed7e6cd
+     - make signoff --record from an empty build folder at 0c59fb8, spare groups and decap; failed the clocks check
+     - +32.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 14,368
+     - ``release_run22_run23.rst``
+   * - run 23
+     - ed7e6cd
+     - make signoff --release from a clean clone of 1adf753, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,332
+     - ``release_run22_run23.rst``

@@ -8,11 +8,11 @@ current color sites and the previous output frame (fetched over AXI4), and
 sends RAW16 Bayer. It is one flat ASAP7 block at 1.125 GHz with an AHB-Lite
 control port at 400 MHz, about 80,000 cells and seven fakeram macros.
 
-<img src="runs/floorplan_run21.png" width="480" alt="final placement by unit, run 21">
+<img src="runs/floorplan_run23.png" width="480" alt="final placement by unit with the spare groups, run 23">
 
-The picture shows the final placement of run 21, the release run of
-release 1.1, with the seven macros named and the cells colored by unit. The
-routed layout is in `runs/layout_run21.png`.
+The picture shows the final placement of run 23, the release run of
+release 1.2, with the seven macros named, the cells colored by unit and the
+104 spare groups in white. The routed layout is in `runs/layout_run23.png`.
 
 The documents are in `doc/`: the specification with the floorplan and
 clocking (`spec.rst`), the interface (`interface.rst`), the design review
@@ -21,15 +21,16 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **signed off** at its level as release 1.1, which takes
-power out of the clock network of release 1.0 at the same frequency,
-outline and function. Run 21 is its release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit b44f79a beside the
-project, into an empty build folder (see `runs/release_run18_run21.rst`).
+The design is **signed off** at its level as release 1.2, which adds spare
+cells and decap to the base layers of release 1.1 at the same RTL,
+function, frequency, outline and targets, so that a late functional fix can
+be made in metal alone. Run 23 is its release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 1adf753 beside the
+project, into an empty build folder (see `runs/release_run22_run23.rst`).
 The sign-off command ended with SIGNOFF PASS under its release bars, with
 both power goals met and its figures within 2% of those recorded from run
-18, and every project script passed. Run 21's final DEF and netlist equal
-run 18's.
+22, and every project script passed, the layout check of the spare plan
+among them.
 
 The RTL is frozen at commit ed7e6cd (see the specification, *RTL freeze*).
 Synthesis with scan gives 79,912 cells and 21,991 flops in 17,690 um2 with
@@ -37,36 +38,38 @@ the macros, which fill 48.1% of the frozen core of 234.90 x 156.60 um. The
 die is 238.14 x 158.76 um (37,807 um2). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
-The figures below come from run 21 at commit b44f79a, with release
-1.0's run 15 beside them. Power and IR drop rest on the fakerams'
-typical-only views and are estimates.
+The figures below come from run 23 at commit 1adf753, with release 1.1's
+run 21 beside them. Power and IR drop rest on the fakerams' typical-only
+views and are estimates.
 
-| target | specification | measured, release 1.1 | release 1.0, run 15 | state |
+| target | specification | measured, release 1.2 | release 1.1, run 21 | state |
 |---|---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps | setup WNS +32.6 ps | +29.3 ps | met |
-| hold at SS and FF, both modes | 0 ps, and 8 ps of margin for flat timing | paths inside the block +13.5 ps at SS and +8.5 ps at FF; input ports +34.8 ps at SS and +11.1 ps at FF | block +18.7 and +8.0 ps; ports +1.5 ps at FF | met |
+| core_clk at SS, 0.63 V, 100 C with 5% OCV | 889 ps, and at least +29 ps of setup in release 1.2 | setup WNS +31.7 ps | +32.6 ps | met |
+| hold at SS and FF, both modes | 0 ps, and 8 ps of margin for flat timing | paths inside the block +12.9 ps at SS and +8.5 ps at FF; input ports +22.1 ps at SS and +9.4 ps at FF | block +13.5 and +8.5 ps; ports +34.8 and +11.1 ps | met |
 | hclk | 2.5 ns | met at every corner, over 800 ps of setup slack | same | met |
-| tracker loop in one cycle, no exception | 889 ps | worst tracker endpoint +236.0 ps, ratio register +301.0 ps at SS; hold +11.0 ps at FF; no exception touches the loop (`runs/tracker_run21.txt`) | +240.5 and +310.9 ps | met |
+| tracker loop in one cycle, no exception | 889 ps | worst tracker endpoint +275.5 ps, ratio register +295.2 ps at SS; hold +9.5 ps at FF; no exception touches the loop (`runs/tracker_run23.txt`) | +236.0 and +301.0 ps | met |
 | throughput | 990 sites per 1000 cycles | 1000 (bench, workload run) | 1000 | met |
 | bench bit-exact against the model | all runs | 12 of 12 runs on the RTL, and on both netlists from four start states (gatesim) | same | met |
 | coverage | 90% lines and branches | 99.5% lines, 99.3% branches | same | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same | met |
-| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, 48.1% after synthesis with scan, 50.8% after routing | 51.9% | met |
-| SLVT share | at most 35% of cells | 12.3% after routing | 12.2% | met |
-| register clock-pin slew at TT | 60 ps, and 55 ps in release 1.1 | 45.3 ps, every tree cell LVT | 49.0 ps | met |
-| port-register skew, from the mean arrival | 30 ps | core_clk 27.4, 24.7 and 22.9 ps at SS, TT and FF; hclk 10.5, 7.7 and 6.1 ps; both modes | core_clk 22.3, 17.0 and 13.3 ps | met |
-| clock insertion, core_clk and hclk | balanced by the top level | 379.5 and 160.0 ps at SS, 273.1 and 113.9 at TT, 214.2 and 87.7 at FF | 387.6 and 162.7 ps at SS | given in the integration notes |
+| outline | 1.5:1 at 48% utilization | core 234.90 x 156.60 um, 48.1% after synthesis with scan, 51.3% after routing | 50.8% | met |
+| spare cells | about 2% of release 1.1's cell area, within about 20 um of every cell | 104 groups, 2,496 cells, 282.0 um2 (2.0%), pitch 19.575 x 17.400 um, largest distance 11.82 um | none | met |
+| decap in the fill | DECAP cells where they fit | 75,508 decap cells, 15,352.0 um2 | none | met |
+| SLVT share | at most 35% of cells | 12.2% after routing | 12.3% | met |
+| register clock-pin slew at TT | 60 ps, and 55 ps since release 1.1 | 41.9 ps, every tree cell LVT | 45.3 ps | met |
+| port-register skew, from the mean arrival | 30 ps | core_clk 24.0, 16.0 and 10.2 ps at SS, TT and FF; hclk 11.5, 8.3 and 6.6 ps; both modes | core_clk 27.4, 24.7 and 22.9 ps | met |
+| clock insertion, core_clk and hclk | balanced by the top level | 398.3 and 159.4 ps at SS, 285.8 and 113.6 at TT, 223.7 and 87.5 at FF | 379.5 and 160.0 ps at SS | given in the integration notes |
 | DRC, LVS | clean | DRC and LVS pass, 0 router markers | same | met |
 | reserved M7 tracks | one in three free | 1,241 of 3,721 blocked in the block, open in the abstract, no signal wire on them in the GDS | same | met |
 | hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty | all twelve built by `make views`, consistency check passed | same | met |
-| static IR drop | 3% per rail | 1.95%, an estimate | 1.96% | met |
-| clock network power on the workload at TT | at most 6.0 mW in release 1.1 | 5.02 mW, an estimate | 8.19 mW | met |
-| standard-cell power (clock, sequential and combinational) | at most 23.0 mW in release 1.1 | 22.74 mW, an estimate | 25.89 mW | met |
-| power on the workload | none given | 70.9 mW, an estimate | 74.0 mW | n/a |
+| static IR drop | 3% per rail | 1.95%, an estimate | 1.95% | met |
+| clock network power on the workload at TT | at most 6.0 mW since release 1.1 | 5.08 mW, an estimate | 5.02 mW | met |
+| standard-cell power (clock, sequential and combinational, spares included) | at most 23.0 mW since release 1.1 | 22.88 mW, an estimate | 22.74 mW | met |
+| power on the workload | none given | 71.0 mW, an estimate | 70.9 mW | n/a |
 
 Skew, insertion, slew and power figures are the sign-off command's. The
 power targets are goals in `signoff/rmsc.toml`, which the command judges.
-The project's clock report (`runs/clocks_run21.txt`) reads the same
+The project's clock report (`runs/clocks_run23.txt`) reads the same
 database with the flow's extraction and holds the port-register skew to
 30 ps and the clock-pin slew at TT to 55 ps in `make signoff`. The hold
 figures split the command's hold endpoints by whether the path starts at a
@@ -75,26 +78,23 @@ no flat-timing script across a hierarchy.
 
 What stays open or weak:
 
+- The standard-cell power of 22.88 mW keeps only 0.12 mW below its goal of
+  23.0 mW. Against release 1.1 it grew by 0.14 mW, mostly in hold buffers
+  (7,546 against 6,700) and in a clock tree one level deeper, neither of
+  which we traced to a cause (`runs/release_run22_run23.rst`).
+- The spare flops' clock pins are tied low, so they are on no scan chain
+  and the shift simulation does not run through them. An ECO that uses one
+  joins its clock pin to the nearest leaf and, if it must shift, its scan
+  pins to a chain in metal.
+- The DECAP cells have no Liberty view, so their leakage is not in the
+  power figures.
 - The worst hold path inside the block keeps 8.5 ps at FF against the
-  8 ps margin. The ECO aims at 8.5 ps since sign-off's extraction read one
-  path 0.08 ps lower than its own, and nothing in the flow fails on a hold
-  margin under 8 ps before sign-off.
-- The worst core_clk port register is now one of best select's winner
-  registers, 27.4 ps after the mean at SS, since the buffer ahead of the
-  result gate delays its whole tree. It is within the 30 ps of the
-  specification with less margin than release 1.0's 22.3 ps.
-- Hold repair after the tree added more buffers than in release 1.0, 6,700
-  hold buffers in all against 6,588, 0.38 mW (`runs/release_run18_run21.rst`).
-- The tree's trunk has no non-default rule, and the clock gates stay where
-  placement put them. Both were tried at global route, runs 19 and 20
-  (`runs/release_run18_run21.rst`), and neither was taken into the release.
-  The rule on the trunk made hold before repair worse, and its detailed
-  route had twice the violations and memory of the release's in its first
-  pass and was stopped. Gates at the centre of their registers, with the
-  four widest cloned, saved 272 cells and the buffer ahead of the result
-  gate, but raised the clock network's estimate by 0.10 mW. Neither was
-  routed or signed off, and the cloned netlist was not checked for
-  equivalence.
+  8 ps margin, and the worst input port 9.4 ps. The ECO aims at 8.5 ps on
+  the block's paths and 11 ps on paths from input ports, since sign-off's
+  extraction read paths up to 2.1 ps lower than its own, and the ECO route
+  stage now fails when its own hold after routing is under 8 ps.
+- `runs/signoff.csv` holds the figures of run 22, recorded before the fix of
+  its clock skew. Run 23 lies within 2% of them.
 - One mutant of the control draw survives, the AXI port's stale-burst
   count, since it only moves an ARVALID earlier, which the interface allows
   (verification plan, *Mutants*). The read-back margin mutant survives the
@@ -105,9 +105,32 @@ What stays open or weak:
 - The specification's port-register skew of 30 ps is met, but the sign-off
   limit that judges it is 5% of the period, 44.45 ps.
 
+## Release 1.2
+
+Release 1.2 is commit 1adf753. Its RTL and bench are those of releases 1.0
+and 1.1. A stage after global placement adds 104 fixed groups of 24 spare
+cells (two scan flops, a clock gate, NAND, NOR, inverters, buffers, AOI,
+OAI, XOR and AO22, every input tied low and every output open), the fill
+after routing takes the kit's DECAP cells where they fit, and the layout
+and floorplan checks hold the spare plan (specification, *Floorplan*, *ECO
+capacity*). The tree stage buffers best select's result gate before it
+restitches the scan chains, so that no chain ends on a delayed winner
+register, and the ECO aims higher on hold paths from input ports and fails
+on a hold margin under 8 ps after its route. The two trial switches of
+release 1.1 are gone from the flow. Run 23 is its release run, one `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone into an empty build
+folder in 107 minutes, and it gave SIGNOFF PASS with nothing in
+`signoff/pending`. The integration notes, *ECO capacity*, say what the top
+level can rely on for a metal-only ECO.
+
+The first build of release 1.2, commit 0c59fb8 with its development run 22,
+failed the sign-off clocks check, with a winner register at the end of a
+scan chain 48.6 ps after the mean arrival at SS.
+
 ## Release 1.1
 
-Release 1.1 is commit b44f79a. Its RTL and bench are those of release 1.0.
+Release 1.1 is commit b44f79a, and it still builds from that commit. Its
+RTL and bench are those of release 1.0.
 Its tree stage sizes every clock tree buffer to its load instead of using
 BUFx12 throughout and drops the tree builder's dummy loads, a buffer ahead
 of best select's result gate returns part of the skew that its paths lost,
@@ -117,8 +140,11 @@ passing the clock, as sign-off does. It carries the figures recorded from
 run 18, the same flow from the ECO stage on run 17's routed database. Run
 21 is its release run, one `make signoff SIGNOFF_FLAGS=--release` from a
 clean clone into an empty build folder in 120 minutes, and it gave
-SIGNOFF PASS with nothing in `signoff/pending`. The open items are those
-listed under *Status*.
+SIGNOFF PASS with nothing in `signoff/pending` (`runs/release_run18_run21.rst`).
+Its open items were the 27.4 ps of port-register skew on a winner register
+and the two trial switches that no run had used, which release 1.2 closes,
+and the ECO's hold margin, which nothing in the flow enforced before
+sign-off.
 
 The first build of release 1.1, commit 1590e58 with its release run 17,
 also gave SIGNOFF PASS, but left one scan path at 7.92 ps of hold at FF,
@@ -153,7 +179,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model's tests, `signoff run signoff/rmsc.toml --only
 lock,design,bench,coverage,mutants`, the equivalence proof of the read-back
 margin mutant, the flow from synthesis through global
-placement and scan stitching with the floorplan check, `signoff run --early`
+placement and scan stitching with the floorplan check and the spare plan's
+fault test, `signoff run --early`
 on the stitched database, and the four-state reset simulation. It passed on
 a fresh clone of commit 2ba9125 with an empty HOME in 16 minutes.
 
