@@ -196,7 +196,10 @@ route ended clean. The ECO swapped 13 cells to faster flavours and added
   eco after fast setup_wns_ps 216.6 setup_tns_ps 0.0 hold_wns_ps 8.5 hold_tns_ps 0.0
 
 The fill put 75,508 decap cells of 15,352.0 um2 and 54,558 filler cells of
-1,142.7 um2 into the final layout.
+1,142.7 um2 into the final layout. The layout check counted the spares by
+master, which is the mix of the specification times 104::
+
+  info spare_masters            AO22x1_ASAP7_75t_L 104 AOI21x1_ASAP7_75t_L 104 AOI22x1_ASAP7_75t_L 104 BUFx2_ASAP7_75t_L 208 ICGx1_ASAP7_75t_L 104 INVx1_ASAP7_75t_L 312 NAND2x1_ASAP7_75t_L 208 NOR2x1_ASAP7_75t_L 208 OAI21x1_ASAP7_75t_L 104 OAI22x1_ASAP7_75t_L 104 SDFHx1_ASAP7_75t_L 208 TIELOx1_ASAP7_75t_R 624 XOR2x1_ASAP7_75t_L 104
 
 The sign-off command passed under its release bars, and its figures lay
 within 2% of those recorded from run 22::

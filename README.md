@@ -182,7 +182,7 @@ margin mutant, the flow from synthesis through global
 placement and scan stitching with the floorplan check and the spare plan's
 fault test, `signoff run --early`
 on the stitched database, and the four-state reset simulation. It passed on
-a fresh clone of commit 2ba9125 with an empty HOME in 16 minutes.
+a fresh clone of commit b65cc67 with an empty HOME in 12 minutes.
 
 | target | what it builds |
 |---|---|
