@@ -449,3 +449,69 @@ sites or more is free, and FILLER cells in the rest. In run 23 the block
 held 75,508 decap cells in 15,352.0 um2 and 54,558 filler cells in
 1,142.7 um2. The kit's Liberty has
 no view of the DECAP cells, so their leakage is not in the power figures.
+
+Release 1.3
+===========
+
+Release 1.3 adds one status event, ``FRAME_START``, as a metal-only ECO on
+the base layers of release 1.2 (specification, *Status events* and
+*Release 1.3 ECO*). Every figure in the sections above is release 1.2's,
+from run 23. No run of release 1.3 is recorded yet, so its own figures are
+marked below as coming from its run.
+
+Software sees two new bits, ``STATUS`` bit 3 ``FRAME_START`` (W1C) and
+``IRQ_ENABLE`` bit 3 (RW, reset 0), which release 1.2 reads as zero
+(interface, *Registers*). A driver that has written ones to the reserved
+bits of ``IRQ_ENABLE`` enables the interrupt at every frame start on
+release 1.3, so a driver meant for both releases sets bit 3 only where it
+wants that interrupt. The ports, their budgets and every other register bit
+are those of release 1.2.
+
+In the layout, every cell of release 1.2 keeps its name, master, place and
+orientation, fill and decap included. The ECO changes wires and vias on M1
+to M5 and V1 to V4 only. The base layers and M6 to M9 keep release 1.2's
+masks, which the ECO's sign-off checks together with the pins, their order,
+the outline and the ports. A chip that already holds release 1.2's base
+layers therefore takes release 1.3 with new masks for M1 to M5 and V1 to V4.
+
+==========================  ============================================  ============
+view or figure              release 1.3 against release 1.2               state
+==========================  ============================================  ============
+``rmsc.gds``                differs on M1 to M5 and V1 to V4 only         from the run
+``rmsc.lef`` and pins       meant to be identical, since the abstract     from the run
+                            obstructs M1 to M6 over the whole block
+``rmsc.v``                  the same instances and names, with the used   from the run
+                            spares connected
+scan chains                 the ``hclk`` chain and some ``core_clk``      from the run
+                            chains longer by the used spare flops
+SPEF, SDC and Liberty       written again from the ECO's layout           from the run
+clock insertion and skew    each used leaf about 1.5 ps slower            from the run
+==========================  ============================================  ============
+
+The new registers keep their spare names in ``rmsc.v`` (``spare_G_sdfh_K``),
+so a top-level check that finds the status registers by their RTL names has
+to be told the spare names from the run record. The balance targets under
+*Clocks* stay release 1.2's until the run of release 1.3 gives its own.
+
+The ECO uses about five spare flops and a few tens of spare gates, from the
+groups nearest the status crossing, the register file and the pixel input.
+What it leaves for a later fix is in the table below, whose last two columns
+are filled from the run. The 624 tie cells all stay in place, and only the
+inputs that the new logic uses leave their tie nets.
+
+==================  ==============  ====================  ============
+cell                release 1.2     used in release 1.3   left
+==================  ==============  ====================  ============
+SDFHx1 (LVT)        208             from the run          from the run
+ICGx1 (LVT)         104             from the run          from the run
+NAND2x1 (LVT)       208             from the run          from the run
+NOR2x1 (LVT)        208             from the run          from the run
+INVx1 (LVT)         312             from the run          from the run
+BUFx2 (LVT)         208             from the run          from the run
+AOI21x1 (LVT)       104             from the run          from the run
+AOI22x1 (LVT)       104             from the run          from the run
+OAI21x1 (LVT)       104             from the run          from the run
+OAI22x1 (LVT)       104             from the run          from the run
+XOR2x1 (LVT)        104             from the run          from the run
+AO22x1 (LVT)        104             from the run          from the run
+==================  ==============  ====================  ============

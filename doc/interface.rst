@@ -85,8 +85,9 @@ address    name          type   reset        fields
                                              [27:16] SAT_LOG
 0x014      PREV_BASE     RW     0x0          [31:9] base address, [8:0] read zero
 0x018      PREV_STRIDE   RW     0x0          [31:9] row stride, [8:0] read zero
-0x01C      STATUS        W1C    0x0          [0] TAG_ERROR, [1] READ_ERROR, [2] FRAME_DONE
-0x020      IRQ_ENABLE    RW     0x0          same bits as STATUS
+0x01C      STATUS        W1C    0x0          [0] TAG_ERROR, [1] READ_ERROR, [2] FRAME_DONE,
+                                             [3] FRAME_START
+0x020      IRQ_ENABLE    RW     0x0          [3:0] same bits as STATUS
 0x024      RATIO         RO     0x0          [10:0] current ratio of the tracker
 0x028      FRAME_COUNT   RO     0x0          [15:0] frames sent since the core reset
 0x400      VECTOR[0]     RO     --           [6:0] offset, [22:8] cost of vector 0
@@ -98,6 +99,13 @@ address    name          type   reset        fields
 a frame, less one. ``MERGE`` resets to a short weight of 128, a cost shift of
 4 and a saturation log of 0xBC0 (about 3,600 linear). ``irq`` is high while
 ``STATUS & IRQ_ENABLE`` is not zero.
+
+``FRAME_START`` is set when the pixel input takes the first word of a frame,
+which is the word at which that frame's configuration is captured. A driver
+that writes the next frame's registers while a frame runs can wait for it,
+since no write that ends after the bit is seen reaches the frame that set it
+(see *Requests that meet*). ``FRAME_START`` and bit 3 of ``IRQ_ENABLE`` are
+new in release 1.3, and release 1.2 reads both bits as zero.
 
 Transfers
 ---------
@@ -127,6 +135,16 @@ register write against a frame start          a write ending 16 or more ``hclk``
                                               applies to that frame; a later one applies
                                               to that frame or the next (order free)
 STATUS event against a W1C write of its bit   the event is kept, so the bit stays set
+FRAME_START against a W1C write of bit 3      the event is kept, so bit 3 stays set
+register write after FRAME_START is read      a write that ends after a STATUS read has
+                                              returned FRAME_START never applies to the
+                                              frame whose first word set it. It applies
+                                              to the next frame when it ends 16 or more
+                                              ``hclk`` cycles before that frame's first
+                                              word is taken, and otherwise to that frame
+                                              or the one after (order free)
+FRAME_START against the previous FRAME_DONE   either may be set first, or both in one
+                                              status update (order free)
 vector read against the write of that vector  either the old or the new word (order free)
 AXI error beat                                the band is a fallback band, READ_ERROR is
                                               set, the other beats are still taken
@@ -138,6 +156,14 @@ core_rst_n with bursts outstanding            the port takes and drops the beats
                                               of reset
 hresetn during a vector read                  the read is dropped; the core finishes its
                                               side of the handshake alone
+core_rst_n near a frame start                 an event that has not reached STATUS when
+                                              the reset falls may be lost, like any
+                                              STATUS event. The first word taken after
+                                              the reset sets FRAME_START
+hresetn near a frame start                    STATUS and IRQ_ENABLE return to 0. An event
+                                              that reaches the ``hclk`` side during the
+                                              reset or just before it may be set after
+                                              the release or lost, like any STATUS event
 ============================================  ===========================================
 
 Resets

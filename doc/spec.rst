@@ -85,7 +85,8 @@ place it. The first word after a core reset is the first word of a frame.
 
 At the first word of every frame the engine waits, with ``pix_ready`` low,
 until ``CTRL.ENABLE`` is 1 in the core domain. When it takes that word it
-captures the whole configuration (see *Configuration capture*).
+captures the whole configuration (see *Configuration capture*) and raises the
+status event ``FRAME_START``.
 
 Log and exponent encoders
 =========================
@@ -375,14 +376,61 @@ A register write that ends at least 16 ``hclk`` cycles before a frame's first
 word is taken applies to that frame, and one that ends later applies to that
 frame or the next.
 
-Status events (``TAG_ERROR``, ``READ_ERROR``, ``FRAME_DONE``), the current
-ratio and the frame count are sent back the same way. A bundle is held in
+Status events (``TAG_ERROR``, ``READ_ERROR``, ``FRAME_DONE`` and
+``FRAME_START``, see *Status events*), the current ratio and the frame count
+are sent back the same way. A bundle is held in
 transfer registers without reset, loaded only while request and synchronized
 acknowledge are both low, so a reset on either side never tears it. That
 rule alone leaves one case open: a side that is reset while its request is up
 but not yet seen could load a new bundle while the other side still captures
 the old one. So the hclk side loads nothing while its reset is asserted, and
 the core side waits 15 cycles after its reset before it loads a bundle.
+
+Status events
+=============
+
+``STATUS`` holds four events. Each is raised in the core domain, crosses
+to ``hclk`` in the status bundle and is then set in ``STATUS``, where it
+stays until software writes 1 to its bit. ``irq`` is high while any set
+bit is enabled in ``IRQ_ENABLE``.
+
+===  ===============  ======================================================
+bit  event            raised when
+===  ===============  ======================================================
+0    ``TAG_ERROR``    a taken input word's tag byte differs from the
+                      expected one (*Input stream*)
+1    ``READ_ERROR``   a beat's ``RRESP`` is not OKAY, or the AXI port is
+                      reset during a band's fetch (*Previous-frame fetch*)
+2    ``FRAME_DONE``   the output takes the last site of a frame
+3    ``FRAME_START``  the pixel input takes the first word of a frame
+===  ===============  ======================================================
+
+``FRAME_START`` marks the word at which a frame's configuration is captured
+(*Configuration capture*). A first word that waits for ``CTRL.ENABLE``
+raises nothing until it is taken. The event lets a driver write the next
+frame's registers while a frame runs. For example, we clear ``FRAME_START``
+and wait until it is set again by frame n. Frame n's configuration was
+captured before the bit could be set, so the registers that we write from
+then on cannot reach frame n. They apply to frame n + 1 when the write ends
+at least 16 ``hclk`` cycles before its first word is taken, and otherwise to
+frame n + 1 or n + 2.
+
+The core side of the crossing ORs each event into a pending register until
+the next bundle is loaded, and the bundle carries the pending events
+together with those of the loading cycle. The ``hclk`` side sets the events
+of a captured bundle in ``STATUS`` in the cycle after the capture. Events of
+one kind that fall between two bundles are set as one. Frame starts are at
+least one band (1,024 input words) apart, which is many bundle round trips,
+so every frame start is set on its own. An event that arrives in the cycle
+of a W1C write of its bit leaves the bit set, because the event is applied
+after the clear.
+
+The four events follow the same rules at a reset. A core reset clears the
+pending events, so an event that has not yet been loaded into a bundle is
+lost. The first word taken after a core reset is the first word of a frame
+and raises ``FRAME_START``. An AHB reset clears ``STATUS`` and
+``IRQ_ENABLE`` to 0. An event that reaches the ``hclk`` side during an AHB
+reset, or just before it, may be set after the release or lost.
 
 Clocks, resets and modes
 ========================
@@ -599,3 +647,104 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test, and the change and its reason are recorded in the run records.
 The floorplan stage stops if the netlist no longer fills the frozen core to
 within one point of 48%.
+
+Release 1.3 ECO
+===============
+
+Release 1.3 adds the status event ``FRAME_START`` and its enable, bit 3 of
+``STATUS`` and of ``IRQ_ENABLE`` (see *Status events*). A driver that writes
+the next frame's registers while the current frame runs has to know when the
+current frame's configuration has been captured, and release 1.2 gives no
+sign of it. Nothing else changes. The ports, the pins, the timing budgets and
+the function of every other register bit are those of release 1.2.
+
+In the RTL the pixel input raises the event from the condition that already
+enables its configuration capture, a taken word at the first position of a
+frame. The status crossing collects it as a fourth pending event and carries
+it as a fourth bit of the bundle. The register file adds bit 3 to
+``STATUS`` and ``IRQ_ENABLE``, to their reads and to ``irq``. That makes five
+new registers. The logic in front of two existing registers changes too,
+the ``irq`` register and bit 3 of the read data register.
+
+==================  ===================================  ==========================
+register            clock                                unit
+==================  ===================================  ==========================
+pending event       ``core_clk``                         status crossing, core side
+bundle bit          ``core_clk``, gated by the load      status crossing, core side
+captured bit        ``hclk``, gated by the capture       status crossing, hclk side
+``STATUS[3]``       ``hclk``                             register file
+``IRQ_ENABLE[3]``   ``hclk``                             register file
+==================  ===================================  ==========================
+
+Metal-only implementation
+-------------------------
+
+The base layers of release 1.2 are frozen, so the change is made as a chip
+in production would take it, in metal alone. Every cell of release 1.2 keeps
+its name, master, place and orientation, fill and decap included. Only wires
+and vias change, on M1 to M5 with V1 to V4, and M6 to M9 keep release 1.2's
+masks.
+
+The frozen RTL, the base flow and the locked bench and cases stay as they
+are, so the base flow still rebuilds release 1.2's database and the block's
+sign-off configuration still signs off that layout. The RTL, model, bench
+and cases of release 1.3 are patches in ``eco/``, which the ECO build applies
+to a copy in ``build/rmsc-eco/src``.
+
+The ECO is a flow stage of its own on release 1.2's routed database, with
+its own build folder (``build/rmsc-eco``). It takes these steps.
+
+1. It compares a committed digest of every cell's name, master, place and
+   orientation, fill and decap included, with release 1.2's layout, and
+   stops on any difference.
+2. It maps the new logic by hand onto spare cells near the logic that it
+   joins, about five SDFHx1 and a few tens of gates (see *ECO capacity*).
+   The scan flop has only an inverted output, so several of those gates are
+   inverters. A spare's input is cut from its tie net only where the new
+   logic uses it, and every unused spare stays tied.
+3. It joins each used spare flop's clock pin to the nearest leaf net of its
+   clock. Where the RTL gates the register, that leaf hangs on the same
+   clock gate, the load's gate for the bundle bit and the capture's gate for
+   the captured bit.
+4. It joins each used spare flop's scan pins into a chain of its own clock.
+   The ``core_clk`` flops join ``core_clk`` chains and the ``hclk`` flops
+   the ``hclk`` chain, and the scan shift simulation runs through them.
+5. It routes only the nets that it touched, on M1 to M5.
+
+The longest new net runs from the pixel input, near the middle of the west
+edge, to the status crossing in the south-west corner. A hold fix on a new
+path has to use spare buffers too, since no cell may be added. Each used
+leaf slows by about 1.5 ps (see *ECO capacity*), so port-register skew is
+measured again, since a leaf near the register file can also clock a port
+register such as the one behind ``irq``.
+
+A used spare keeps its instance name, so the new registers appear in the
+netlist as ``spare_G_sdfh_K`` and not under their RTL names. Every check
+that finds registers by name, such as the listing of the status crossing,
+has to name them in the ECO's sign-off configuration.
+
+That configuration includes the same locked limits as release 1.2. Its
+frozen items are the base layers, the pins, the pin order, the outline, the
+ports and the masks of M6 to M9, and its goals are zero cells added,
+removed, moved or resized.
+
+Results
+-------
+
+No run of the ECO is recorded yet, so the table gives what each figure is
+held to. Its last column is filled from the run record of release 1.3.
+
+=======================================  ==========================================  ============
+item                                     held to                                     release 1.3
+=======================================  ==========================================  ============
+spares used, by kind                     about five SDFHx1 and a few tens of gates   from the run
+cells added, removed, moved or resized   none                                        from the run
+nets rerouted                            only the nets that the change touches       from the run
+masks changed                            M1 to M5 and V1 to V4 only                  from the run
+setup at SS with OCV, both modes         no negative slack                           from the run
+hold at SS and FF, both modes            8 ps of margin, as in release 1.2           from the run
+port-register skew                       30 ps (*Budgets and sizes*)                 from the run
+clock-pin slew                           the limits of release 1.2                   from the run
+power on the workload                    the goals of release 1.2                    from the run
+equivalence                              final netlist equal to the patched RTL      from the run
+=======================================  ==========================================  ============

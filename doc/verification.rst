@@ -307,6 +307,47 @@ until the interface fixes the order, for example no new burst until the
 beats owed at the release have been taken, and the bench then checks it.
 A proof cannot stand in, since the ports differ.
 
+Release 1.3 bench
+=================
+
+Release 1.3 adds the FRAME_START bit (specification, *Status events*). The
+frozen bench and cases stay as they are, and the ECO build applies
+``eco/bench.patch``, ``eco/model.patch`` and ``eco/cases.patch`` to a copy
+under ``build/rmsc-eco/src``. The patched bench only adds checks, in the
+twelve runs that already exist. Each run reads its cases from the patched
+copy through ``+cases``, and only the seven ``final.hex`` files change,
+since the patched model now sets bit 3 at every frame's first word.
+
+=====================  ======================================================
+run                    checks added for FRAME_START
+=====================  ======================================================
+every run              bit 3 clear before each frame's first word and set
+                       16 ``hclk`` cycles after it, cleared after each frame
+                       but the last; the final STATUS with bit 3 and no bit
+                       above it; ``irq`` from each enable bit alone and from
+                       0xF
+``frames``             W1C of bit 3 in every ``hclk`` cycle around frames 0
+                       and 1, after which ``irq`` must pulse once, for one
+                       cycle, within 18 cycles (the event wins)
+``core_reset``         bit 3 kept across ``core_rst_n``, driving ``irq``,
+                       then cleared and clear while the first word waits
+``ahb_reset``          ``irq`` low as ``hresetn`` rises, bit 3 zero after it
+                       to the end of the case
+``registers``          ``irq`` from each bit, W1C of all four bits, ones
+                       written above bit 3 change nothing, IRQ_ENABLE of 0xF
+                       reads 0 after an AHB reset
+=====================  ======================================================
+
+On the frozen RTL the patched bench fails all twelve runs, for example
+with ``STATUS 4, expected c`` and ``FRAME_START lost in the core reset``.
+The mutant draw on the patched RTL placed no mutant in the new logic, so
+eleven faults were planted there in a scratch copy, from the event losing
+to its W1C write to bit 3 left out of the AHB reset, and the patched bench
+caught each of them. They are not kept as fault tests of the sign-off
+configuration. The order between FRAME_START and its W1C write is checked, in
+``frames`` alone. Events lost near a reset are not checked, since the
+interface allows either outcome.
+
 What is not checked
 ===================
 
@@ -314,7 +355,8 @@ What is not checked
   assertion in the RTL, and the bench sees only its effect on the output.
 - The order between a STATUS event and a W1C write of its bit, and between a
   vector read and the write of that vector. The interface document leaves
-  the second order free, and the bench has no way to time the first.
+  the second order free, and the frozen bench has no way to time the first.
+  The release 1.3 bench checks it for FRAME_START alone.
 - STATUS across an AHB reset in ``ahb_reset``. Events before the reset are
   lost with the register, so only RATIO and FRAME_COUNT are compared there.
 - The read addresses against the rows of the previous frame. A wrong address

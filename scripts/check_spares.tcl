@@ -90,6 +90,44 @@ foreach term [[[ord::get_db] findMaster $spare_tie] getMTerms] {
     set tie_pin [$term getName]
   }
 }
+# Spares that an ECO has used, as its stage lists them, are held to their
+# use instead: no input on a tie net and an output that drives.
+set eco_used [dict create]
+set freed_ties [dict create]
+set eco_list [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/rmsc"}]/eco_spares.txt
+if {[file exists $eco_list]} {
+  set file [open $eco_list r]
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "used"} {
+      dict set eco_used [lindex $line 1] 1
+    } elseif {[lindex $line 0] eq "freed_tie"} {
+      dict set freed_ties [lindex $line 1] 1
+    }
+  }
+  close $file
+}
+set eco_faults {}
+dict for {name value} $eco_used {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend eco_faults "$name lost"
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [string match spare_*_tie_* [$net getName]]} {
+      lappend eco_faults "[$inst getName]/[[$term getMTerm] getName]"
+    } elseif {[$term isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend eco_faults "[$inst getName]/[[$term getMTerm] getName] drives nothing"
+    }
+  }
+}
+if {[file exists $eco_list]} {
+  check spare_eco_used [expr {[dict size $eco_used] > 0 && [llength $eco_faults] == 0}] \
+    "[dict size $eco_used] spares used by the ECO in $eco_list, faults: [lrange $eco_faults 0 3]"
+}
+
 set tied 0
 set largest_fanout 0
 set untied {}
@@ -97,8 +135,12 @@ set tie_nets [dict create]
 dict for {group members} $groups {
   foreach inst $members {
     set name [$inst getName]
+    if {[dict exists $eco_used $name]} continue
     if {[string match "spare_${group}_${tie_kind}_*" $name]} {
       set net [[$inst findITerm $tie_pin] getNet]
+      if {$net eq "NULL" && [dict exists $freed_ties $name]} {
+        continue
+      }
       set k [lindex [split $name _] end]
       if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie_$k"} {
         lappend untied "$name/$tie_pin"
@@ -151,6 +193,7 @@ set outputs 0
 set driving {}
 set unsupplied {}
 foreach inst $spares {
+  set in_use [dict exists $eco_used [$inst getName]]
   foreach term [$inst getITerms] {
     set net [$term getNet]
     set type [$term getSigType]
@@ -160,7 +203,7 @@ foreach inst $spares {
       }
       continue
     }
-    if {![$term isOutputSignal] || [[$inst getMaster] getName] eq $spare_tie} {
+    if {$in_use || ![$term isOutputSignal] || [[$inst getMaster] getName] eq $spare_tie} {
       continue
     }
     incr outputs

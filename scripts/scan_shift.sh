@@ -11,10 +11,11 @@ out=${SCAN_OUT:-$build/scan_shift}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 mkdir -p "$out"
 
-# Chain lengths as stitched
-lengths=$(sed -n 's/^scan chain \([0-9]*\) clock [a-z_]* registers \([0-9]*\)$/+length\1=\2/p' "$build/scan_stitch.log")
+# Chain lengths as stitched, or as an ECO left them
+chain_log=${CHAIN_LOG:-$build/scan_stitch.log}
+lengths=$(sed -n 's/^scan chain \([0-9]*\) clock [a-z_]* registers \([0-9]*\)$/+length\1=\2/p' "$chain_log")
 if [ "$(echo "$lengths" | wc -w)" -ne 16 ]; then
-  echo "scan_shift: expected 16 chain lengths in $build/scan_stitch.log" >&2
+  echo "scan_shift: expected 16 chain lengths in $chain_log" >&2
   exit 1
 fi
 
