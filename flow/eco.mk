@@ -86,8 +86,8 @@ signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.odb $(ECO)/6_final.gds
 
 # Picture of the ECO nets over the placement
 # It is drawn with BUILD set to the ECO's folder, so that its title names
-# that folder, and from the ECO stage's database, which the final stage
-# leaves unchanged.
+# that folder. It reads the ECO stage's database, whose cells and wires the
+# final stage keeps as they are.
 eco-picture: $(ECO)/5_3_eco.odb
 	$(ECO_MAKE) eco-picture
 

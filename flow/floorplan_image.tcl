@@ -1,6 +1,12 @@
 # Boxes of the final placement by unit, for the floorplan picture
 
-read_db $::env(BUILD)/6_final.odb
+# The ECO picture reads the ECO stage's own database. The final stage adds
+# only supply connections to it, so its cells and wires are the final ones.
+set input 6_final.odb
+if {[info exists ::env(ECO_NETS)]} {
+  set input 5_3_eco.odb
+}
+read_db $::env(BUILD)/$input
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -79,3 +85,8 @@ foreach {pattern unit} $units {
 puts [format "picture %-16s %7d" flow [dict get $counts flow]]
 puts [format "picture %-16s %7d" spares [expr {[dict exists $counts spares] ? [dict get $counts spares] : 0}]]
 puts [format "picture %-16s %7d" macro [dict get $counts macro]]
+
+# ECO nets
+if {[info exists ::env(ECO_NETS)]} {
+  source flow/eco_image.tcl
+}
