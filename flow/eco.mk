@@ -76,7 +76,8 @@ signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.odb $(ECO)/6_final.gds
 	@status=0; \
 	$(ECO_MAKE) timing views tracker picture || status=1; \
 	$(MAKE) --no-print-directory eco-picture || status=1; \
-	signoff run signoff/rmsc-eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(PYTHON_EXE) scripts/eco_masks.py $(BUILD)/6_final.def $(ECO)/6_final.def | tee $(ECO)/eco_masks.txt || status=1; \
+	signoff run signoff/rmsc-eco.toml -D build=$(ECO) $(SIGNOFF_FLAGS) || status=1; \
 	BUILD=$(ECO) CHAIN_LOG=$(ECO)/scan_chains.txt scripts/scan_shift.sh || status=1; \
 	XPROP_RTL=$(ECO)/src/rtl XPROP_OUT=build/xprop-eco tests/xprop/run.sh || status=1; \
 	BUILD=$(ECO) $(OPENROAD) scripts/check_layout.tcl || status=1; \

@@ -306,7 +306,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 set joined_chains {}
-proc join_chain {name} {
+proc join_chain {name {scan_net ""}} {
   set flop [inst_of $name]
   set leaf [[$flop findITerm CLK] getNet]
   set clock [expr {[string match *hclk* [$leaf getName]] || [string match *status_clock* [$leaf getName]] ? "hclk" : "core_clk"}]
@@ -354,15 +354,29 @@ proc join_chain {name} {
     $iterm connect [net_of $net]
     touch [net_of $net]
   }
-  $si connect [[$flop findITerm QN] getNet]
+  if {$scan_net eq ""} {
+    $si connect [[$flop findITerm QN] getNet]
+  } else {
+    $si connect [eco_net $scan_net]
+    touch [eco_net $scan_net]
+  }
   dict incr ::lengths $chain
   lappend ::joined_chains $chain
   puts [format "eco_metal scan %s in chain %d before %s, %.2f um" $name $chain [$best getName] \
     [expr {$best_distance / double($::dbu)}]]
 }
 
-# The flop on the gated transfer leaf has the fewest choices, so it goes first.
-foreach flop {spare_036_sdfh_1 spare_036_sdfh_0 spare_024_sdfh_0 spare_024_sdfh_1 spare_102_sdfh_0} {
+# The flop on the gated transfer leaf has the fewest choices, so it goes
+# first. The pending bit's flop finds no free chain on its own leaf, and its
+# next register in chain 2 is clocked 35 ps later at FF (-4.8 ps of hold in
+# run 24), so its scan output passes the group's two spare buffers.
+use_spare spare_036_buf_0 "scan hold delay, first" \
+  A eco_pending_n Y eco_pending_scan_delay
+use_spare spare_036_buf_1 "scan hold delay, second" \
+  A eco_pending_scan_delay Y eco_pending_scan
+join_chain spare_036_sdfh_1
+join_chain spare_036_sdfh_0 eco_pending_scan
+foreach flop {spare_024_sdfh_0 spare_024_sdfh_1 spare_102_sdfh_0} {
   join_chain $flop
 }
 
