@@ -388,27 +388,43 @@ close $file
 
 # Tie nets left without loads
 # A tie net whose every input went to the ECO would keep its driver alone,
-# which the router can't take (DRT-0222). Its net is deleted and the tie
-# cell's output stays open, as the layout check allows for a freed tie.
-set freed_ties {}
+# which the router can't take (DRT-0222) and sign-off counts as a removed
+# cell. It takes one tied input from the fullest tie net of its group
+# instead, so that every tie keeps a load and every unused input stays tied.
+proc tie_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+}
+
+set moved_ties {}
 dict for {name net} $touched {
-  if {![string match spare_*_tie_* $name]} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
-  if {[llength $loads]} continue
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    lappend freed_ties [$tie getName]
+  if {![regexp {^spare_([0-9]+)_tie_[0-9]+$} $name -> group] || [llength [tie_loads $net]]} continue
+  set fullest ""
+  set most 1
+  for {set k 0} {[set other [$block findNet spare_${group}_tie_$k]] ne "NULL"} {incr k} {
+    set count [llength [tie_loads $other]]
+    if {$count > $most} {
+      set fullest $other
+      set most $count
+    }
+  }
+  if {$fullest eq ""} {
+    error "eco_metal: no tie net of group $group can give $name a load"
+  }
+  set iterm [lindex [tie_loads $fullest] end]
+  set inst [$iterm getInst]
+  foreach tie [list $net $fullest] {
     $tie setDoNotTouch 0
-    $iterm disconnect
+  }
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch [expr {![string match *_sdfh_* [$inst getName]]}]
+  foreach tie [list $net $fullest] {
     $tie setDoNotTouch 1
   }
-  dict unset touched $name
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbNet_destroy $net
-  puts "eco_metal tie net $name deleted, its tie freed"
+  touch $fullest
+  lappend moved_ties "[$inst getName]/[[$iterm getMTerm] getName] [$fullest getName] $name"
+  puts "eco_metal tie: [$inst getName]/[[$iterm getMTerm] getName] moves from [$fullest getName] to $name"
 }
 
 # Used spares stay as they are placed, and don't-touch again.
@@ -566,8 +582,8 @@ foreach group $groups {
   puts $file "free $group [lsort -stride 2 $free]"
 }
 puts $file "touched_nets [dict size $touched]"
-foreach tie $freed_ties {
-  puts $file "freed_tie $tie"
+foreach move $moved_ties {
+  puts $file "moved_tie $move"
 }
 puts $file "drc_markers $markers"
 puts $file "access_nets [llength $access_nets] [join $access_nets { }]"

@@ -93,15 +93,12 @@ foreach term [[[ord::get_db] findMaster $spare_tie] getMTerms] {
 # Spares that an ECO has used, as its stage lists them, are held to their
 # use instead: no input on a tie net and an output that drives.
 set eco_used [dict create]
-set freed_ties [dict create]
 set eco_list [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/rmsc"}]/eco_spares.txt
 if {[file exists $eco_list]} {
   set file [open $eco_list r]
   while {[gets $file line] >= 0} {
     if {[lindex $line 0] eq "used"} {
       dict set eco_used [lindex $line 1] 1
-    } elseif {[lindex $line 0] eq "freed_tie"} {
-      dict set freed_ties [lindex $line 1] 1
     }
   }
   close $file
@@ -138,9 +135,6 @@ dict for {group members} $groups {
     if {[dict exists $eco_used $name]} continue
     if {[string match "spare_${group}_${tie_kind}_*" $name]} {
       set net [[$inst findITerm $tie_pin] getNet]
-      if {$net eq "NULL" && [dict exists $freed_ties $name]} {
-        continue
-      }
       set k [lindex [split $name _] end]
       if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie_$k"} {
         lappend untied "$name/$tie_pin"
