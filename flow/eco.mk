@@ -45,8 +45,14 @@ $(ECO)/5_3_eco.odb: $(ECO)/eco_metal.sum
 	@mkdir -p $(ECO)
 	cp $(BUILD)/spare_places.txt $(BUILD)/floorplan.txt $(ECO)/
 	@echo "stage eco_metal"
-	@BASE_BUILD=$(BUILD) BUILD=$(ECO) ECO_DIGEST=eco/release_1.2.digest /usr/bin/time -f "stage eco_metal %e s" \
-		$(OPENROAD) flow/eco_metal.tcl > $(ECO)/eco_metal.log 2>&1 || (tail -n 30 $(ECO)/eco_metal.log; exit 1)
+	@rm -f $(ECO)/eco_access_nets.txt
+	@# A run that finds a net without pin access lists it and stops; the next run takes it from the start.
+	@for attempt in 1 2 3; do \
+		BASE_BUILD=$(BUILD) BUILD=$(ECO) ECO_DIGEST=eco/release_1.2.digest /usr/bin/time -f "stage eco_metal %e s" \
+			$(OPENROAD) flow/eco_metal.tcl > $(ECO)/eco_metal.log 2>&1 && break; \
+		grep -q 'eco_metal retry' $(ECO)/eco_metal.log && [ $$attempt -lt 3 ] || { tail -n 30 $(ECO)/eco_metal.log; exit 1; }; \
+		grep 'eco_metal retry' $(ECO)/eco_metal.log; \
+	done
 	@grep '^eco_metal drc_markers' $(ECO)/eco_metal.log
 
 # The start check alone, for its fault test. It reads the base database as

@@ -15,3 +15,19 @@ rmsc,standard_cell_power_mw,22.895
 rmsc,synth_cells,79905
 rmsc,timed_endpoints,89113
 rmsc,wire_length_um,449173
+rmsc-eco,bench_cycles,8804
+rmsc-eco,bench_sites_per_kcycle,1000
+rmsc-eco,cell_area_um2,14331.9
+rmsc-eco,core_area_um2,36785.3
+rmsc-eco,die_area_um2,37807.1
+rmsc-eco,excepted_endpoints,728
+rmsc-eco,exceptions,24
+rmsc-eco,hold_slack_ns,0.00844
+rmsc-eco,max_delays_ns,3.689
+rmsc-eco,period_ns,0.889
+rmsc-eco,power_mw,70.856
+rmsc-eco,setup_slack_ns,0.031707
+rmsc-eco,standard_cell_power_mw,22.732
+rmsc-eco,synth_cells,79921
+rmsc-eco,timed_endpoints,89133
+rmsc-eco,wire_length_um,450345

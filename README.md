@@ -105,6 +105,28 @@ What stays open or weak:
 - The specification's port-register skew of 30 ps is met, but the sign-off
   limit that judges it is 5% of the period, 44.45 ps.
 
+## Release 1.3
+
+Release 1.3 adds the status event FRAME_START, bit 3 of STATUS and of
+IRQ_ENABLE, set when the pixel input takes the first word of a frame
+(interface, *Registers*; specification, *Status events*). It is made as a
+metal-only ECO on release 1.2's routed database, so its base layers are
+release 1.2's: every cell, fill and decap keeps its name, master, place and
+orientation, and only wires and vias on M1 to M5 change (specification,
+*Release 1.3 ECO*).
+
+The frozen RTL, base flow, bench and cases stay as they are, and
+`signoff/rmsc.toml` still signs off release 1.2's layout. The change lives
+in `eco/` as patches of the RTL, model, bench and cases, which
+`eco/apply.sh` applies to a copy in `build/rmsc-eco/src`. The ECO stage
+(`flow/eco_metal.tcl`) starts from release 1.2's final database, checks it
+against the committed digest `eco/release_1.2.digest`, maps the new logic by
+hand onto 28 spare cells in four groups, joins the five spare flops to
+clock leaves and scan chains, and routes only the touched nets on M2 to M5.
+`signoff/rmsc-eco.toml` signs it off with the same locked limits and goals,
+the frozen items of release 1.2 and goals of no cell added, removed, moved
+or resized. `make signoff` builds and signs off both.
+
 ## Release 1.2
 
 Release 1.2 is commit 1adf753. Its RTL and bench are those of releases 1.0
