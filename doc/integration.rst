@@ -456,8 +456,7 @@ Release 1.3
 Release 1.3 adds one status event, ``FRAME_START``, as a metal-only ECO on
 the base layers of release 1.2 (specification, *Status events* and
 *Release 1.3 ECO*). Every figure in the sections above is release 1.2's,
-from run 23. No run of release 1.3 is recorded yet, so its own figures are
-marked below as coming from its run.
+from run 23. Release 1.3's come from its release run, run 25.
 
 Software sees two new bits, ``STATUS`` bit 3 ``FRAME_START`` (W1C) and
 ``IRQ_ENABLE`` bit 3 (RW, reset 0), which release 1.2 reads as zero
@@ -474,44 +473,55 @@ masks, which the ECO's sign-off checks together with the pins, their order,
 the outline and the ports. A chip that already holds release 1.2's base
 layers therefore takes release 1.3 with new masks for M1 to M5 and V1 to V4.
 
-==========================  ============================================  ============
-view or figure              release 1.3 against release 1.2               state
-==========================  ============================================  ============
-``rmsc.gds``                differs on M1 to M5 and V1 to V4 only         from the run
-``rmsc.lef`` and pins       meant to be identical, since the abstract     from the run
-                            obstructs M1 to M6 over the whole block
-``rmsc.v``                  the same instances and names, with the used   from the run
-                            spares connected
-scan chains                 the ``hclk`` chain and some ``core_clk``      from the run
-                            chains longer by the used spare flops
-SPEF, SDC and Liberty       written again from the ECO's layout           from the run
-clock insertion and skew    each used leaf about 1.5 ps slower            from the run
-==========================  ============================================  ============
+==========================  ============================================  ==================================
+view or figure              release 1.3 against release 1.2               run 25
+==========================  ============================================  ==================================
+``rmsc.gds``                differs on M1 to M5 and V1 to V4 only         the DEF's routes differ on V1 to
+                                                                          M5 in 78 nets, and the frozen
+                                                                          check found no change on V5 to M9
+``rmsc.lef`` and pins       identical                                     identical to release 1.2's, byte
+                                                                          for byte
+``rmsc.v``                  the same instances and names, with the used   92,362 placed cells, 28 spares
+                            spares connected                              connected
+scan chains                 the ``hclk`` chain and two ``core_clk``       317 in chain 0, 1,446 in chains 1
+                            chains longer by the used spare flops         and 2
+SPEF, SDC and Liberty       written again from the ECO's layout           written and checked by the views
+                                                                          check
+clock insertion and skew    each used leaf a little slower                core_clk 398.4, 285.8 and 223.7 ps,
+                                                                          hclk 159.6, 113.7 and 87.6 ps at
+                                                                          SS, TT and FF
+==========================  ============================================  ==================================
 
 The new registers keep their spare names in ``rmsc.v`` (``spare_G_sdfh_K``),
 so a top-level check that finds the status registers by their RTL names has
-to be told the spare names from the run record. The balance targets under
-*Clocks* stay release 1.2's until the run of release 1.3 gives its own.
+to be told the spare names: ``spare_036_sdfh_0`` is the pending event,
+``spare_036_sdfh_1`` the bundle bit, ``spare_024_sdfh_0`` the captured bit,
+``spare_024_sdfh_1`` ``STATUS[3]`` and ``spare_102_sdfh_0``
+``IRQ_ENABLE[3]``. The insertion delays moved by 0.2 ps at most, so the
+balance targets under *Clocks* stand for release 1.3 as well.
 
-The ECO uses about five spare flops and a few tens of spare gates, from the
-groups nearest the status crossing, the register file and the pixel input.
-What it leaves for a later fix is in the table below, whose last two columns
-are filled from the run. The 624 tie cells all stay in place, and only the
-inputs that the new logic uses leave their tie nets.
+The ECO uses five spare flops and 23 spare gates from the groups
+``spare_000``, ``spare_024``, ``spare_036`` and ``spare_102``, nearest the
+status crossing, the register file and the pixel input. What it leaves for
+a later fix is in the table below. The 624 tie cells all stay in place, and
+only the inputs that the new logic uses leave their tie nets. In the
+register file's own group ``spare_102`` one flop, an AOI21, an AOI22, an
+AO22, two inverters, a NOR2, two buffers, an XOR2 and the clock gate stay
+free, and the crossings' group ``spare_103`` is untouched.
 
 ==================  ==============  ====================  ============
 cell                release 1.2     used in release 1.3   left
 ==================  ==============  ====================  ============
-SDFHx1 (LVT)        208             from the run          from the run
-ICGx1 (LVT)         104             from the run          from the run
-NAND2x1 (LVT)       208             from the run          from the run
-NOR2x1 (LVT)        208             from the run          from the run
-INVx1 (LVT)         312             from the run          from the run
-BUFx2 (LVT)         208             from the run          from the run
-AOI21x1 (LVT)       104             from the run          from the run
-AOI22x1 (LVT)       104             from the run          from the run
-OAI21x1 (LVT)       104             from the run          from the run
-OAI22x1 (LVT)       104             from the run          from the run
-XOR2x1 (LVT)        104             from the run          from the run
-AO22x1 (LVT)        104             from the run          from the run
+SDFHx1 (LVT)        208             5                     203
+ICGx1 (LVT)         104             0                     104
+NAND2x1 (LVT)       208             5                     203
+NOR2x1 (LVT)        208             3                     205
+INVx1 (LVT)         312             6                     306
+BUFx2 (LVT)         208             2                     206
+AOI21x1 (LVT)       104             3                     101
+AOI22x1 (LVT)       104             1                     103
+OAI21x1 (LVT)       104             1                     103
+OAI22x1 (LVT)       104             1                     103
+XOR2x1 (LVT)        104             0                     104
+AO22x1 (LVT)        104             1                     103
 ==================  ==============  ====================  ============

@@ -698,7 +698,7 @@ its own build folder (``build/rmsc-eco``). It takes these steps.
    orientation, fill and decap included, with release 1.2's layout, and
    stops on any difference.
 2. It maps the new logic by hand onto spare cells near the logic that it
-   joins, about five SDFHx1 and a few tens of gates (see *ECO capacity*).
+   joins, five SDFHx1 and 23 gates from four groups (see *ECO capacity*).
    The scan flop has only an inverted output, so several of those gates are
    inverters. A spare's input is cut from its tie net only where the new
    logic uses it, and every unused spare stays tied.
@@ -711,9 +711,11 @@ its own build folder (``build/rmsc-eco``). It takes these steps.
    the ``hclk`` chain, and the scan shift simulation runs through them.
 5. It routes only the nets that it touched, on M1 to M5.
 
-The longest new net runs from the pixel input, near the middle of the west
-edge, to the status crossing in the south-west corner. A hold fix on a new
-path has to use spare buffers too, since no cell may be added. Each used
+All the new logic lies in the south-west corner, where the status
+crossing, the register file and the pixel input's frame-start term meet,
+and its longest net runs about 35 um from the register file down to read
+data bit 3. A hold fix on a new path has to use spare buffers too, since no
+cell may be added, and the scan link of the pending-event flop takes two. Each used
 leaf slows by about 1.5 ps (see *ECO capacity*), so port-register skew is
 measured again, since a leaf near the register file can also clock a port
 register such as the one behind ``irq``.
@@ -731,20 +733,24 @@ removed, moved or resized.
 Results
 -------
 
-No run of the ECO is recorded yet, so the table gives what each figure is
-held to. Its last column is filled from the run record of release 1.3.
+Run 25, the release run of release 1.3, gave these figures with the
+sign-off command. Power rests on the fakerams' typical-only views and is an
+estimate. The run record gives release 1.2's beside them.
 
-=======================================  ==========================================  ============
-item                                     held to                                     release 1.3
-=======================================  ==========================================  ============
-spares used, by kind                     about five SDFHx1 and a few tens of gates   from the run
-cells added, removed, moved or resized   none                                        from the run
-nets rerouted                            only the nets that the change touches       from the run
-masks changed                            M1 to M5 and V1 to V4 only                  from the run
-setup at SS with OCV, both modes         no negative slack                           from the run
-hold at SS and FF, both modes            8 ps of margin, as in release 1.2           from the run
-port-register skew                       30 ps (*Budgets and sizes*)                 from the run
-clock-pin slew                           the limits of release 1.2                   from the run
-power on the workload                    the goals of release 1.2                    from the run
-equivalence                              final netlist equal to the patched RTL      from the run
-=======================================  ==========================================  ============
+=======================================  ==========================================  ==========================
+item                                     held to                                     release 1.3, run 25
+=======================================  ==========================================  ==========================
+spares used, by kind                     the groups nearest the new logic            5 SDFHx1, 6 INVx1,
+                                                                                     5 NAND2, 3 NOR2, 3 AOI21,
+                                                                                     2 BUFx2, AOI22, OAI21,
+                                                                                     OAI22, AO22
+cells added, removed, moved or resized   none                                        none
+nets rerouted                            only the nets that the change touches       77
+masks changed                            M1 to M5 and V1 to V4 only                  V1 to M5, in 78 nets
+setup at SS with OCV, both modes         +29 ps                                      +31.7 and +143.2 ps
+hold at SS and FF, both modes            8 ps of margin, as in release 1.2           +12.89 and +8.44 ps
+port-register skew                       30 ps (*Budgets and sizes*)                 23.9 ps core_clk at SS
+clock-pin slew                           55 ps at TT                                 41.9 ps
+power on the workload                    6.0 and 23.0 mW, the goals of 1.2           5.05 and 22.73 mW
+equivalence                              final netlist equal to the patched RTL      21,996 registers proved
+=======================================  ==========================================  ==========================

@@ -281,3 +281,23 @@ that decided something.
      - 0
      - 14,332
      - ``release_run22_run23.rst``
+   * - run 24
+     - ed7e6cd with the FRAME_START patch
+     - ECO stage and sign-off of ``rmsc-eco.toml`` by hand on a copy of run 23's build at bc94369 to d3fd4bb, three layouts; the last passed in three ``--only`` parts with ``--record``
+     - +31.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 14,332
+     - ``release_run24_run25.rst``
+   * - run 25
+     - ed7e6cd with the FRAME_START patch
+     - make signoff --release from a clean clone of fc082d5, SIGNOFF PASS for release 1.2's layout and for the release 1.3 ECO
+     - +31.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 14,332
+     - ``release_run24_run25.rst``

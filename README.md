@@ -21,7 +21,18 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **signed off** at its level as release 1.2, which adds spare
+The design is **signed off** at its level as release 1.3, the metal-only
+ECO that adds the FRAME_START status event on release 1.2's base layers.
+Run 25 is its release run, one `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of commit fc082d5 beside the project into an empty build
+folder. It rebuilt release 1.2's layout with run 23's digest and signed it
+off again (SIGNOFF PASS, `signoff/rmsc.toml`), then built the ECO on it and
+signed that off (SIGNOFF PASS, `signoff/rmsc-eco.toml`), with no cell
+added, removed, moved or resized, no change on V5 to M9, equivalence with
+the patched RTL, the patched bench bit-exact and every project script
+passed (see *Release 1.3* and `runs/release_run24_run25.rst`).
+
+Release 1.2, which the table below describes, adds spare
 cells and decap to the base layers of release 1.1 at the same RTL,
 function, frequency, outline and targets, so that a late functional fix can
 be made in metal alone. Run 23 is its release run, one `make signoff
@@ -39,7 +50,7 @@ die is 238.14 x 158.76 um (37,807 um2). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 The figures below come from run 23 at commit 1adf753, with release 1.1's
-run 21 beside them. Power and IR drop rest on the fakerams' typical-only
+run 21 beside them. Release 1.3's are in *Release 1.3*. Power and IR drop rest on the fakerams' typical-only
 views and are estimates.
 
 | target | specification | measured, release 1.2 | release 1.1, run 21 | state |
@@ -78,10 +89,22 @@ no flat-timing script across a hierarchy.
 
 What stays open or weak:
 
+- Release 1.3: the mutant draw placed no mutant in the new logic, and the
+  eleven faults planted there in a scratch copy are not kept as
+  fault tests. The pending-event flop's scan link leaves its own leaf and
+  takes two spare buffers. The ECO stage's retry on a net that loses pin
+  access has not run in make (run 24's one net is listed in
+  `eco/access_nets.txt`). Its standard-cell power is measured on the
+  patched bench's workload, not release 1.2's
+  (`runs/release_run24_run25.rst`, *What failed or went unchecked*).
+
 - The standard-cell power of 22.88 mW keeps only 0.12 mW below its goal of
   23.0 mW. Against release 1.1 it grew by 0.14 mW, mostly in hold buffers
-  (7,546 against 6,700) and in a clock tree one level deeper, neither of
-  which we traced to a cause (`runs/release_run22_run23.rst`).
+  (7,546 against 6,700) and in a clock tree one level deeper. Both are
+  traced in `runs/review_hold_tree.rst`: most of the new buffers sit on two
+  infill paths whose capturing clock gates came out later, and the register
+  tree hangs one level lower behind a longer delay chain. A base respin
+  would change them, which release 1.3 leaves alone.
 - The spare flops' clock pins are tied low, so they are on no scan chain
   and the shift simulation does not run through them. An ECO that uses one
   joins its clock pin to the nearest leaf and, if it must shift, its scan
@@ -126,6 +149,30 @@ clock leaves and scan chains, and routes only the touched nets on M2 to M5.
 `signoff/rmsc-eco.toml` signs it off with the same locked limits and goals,
 the frozen items of release 1.2 and goals of no cell added, removed, moved
 or resized. `make signoff` builds and signs off both.
+
+Release 1.3 is commit fc082d5, and run 25 is its release run (160 minutes
+for both). Its figures, from the sign-off command on run 25, are these
+(power and IR drop are estimates on the fakerams' typical-only views).
+
+| target | held to | release 1.3, run 25 | release 1.2, run 23 |
+|---|---|---|---|
+| cells added, removed, moved, resized | none | none; 28 spares used (5 SDFH, 23 gates) | n/a |
+| masks | M6 to M9 and the base layers unchanged | frozen check passed; routes differ on V1 to M5 in 78 nets | n/a |
+| setup WNS at SS, func and shift | +29 ps | +31.7 and +143.2 ps | same |
+| hold at SS, TT and FF, both modes | 8 ps | +12.89, +11.02 and +8.44 ps; ECO paths +13.4 ps or more at FF | +12.9, +11.0, +8.50 |
+| port-register skew at SS, TT, FF | 30 ps | core_clk 23.9, 15.9, 10.1 ps; hclk 11.5, 8.3, 6.5 ps | 24.0, 16.0, 10.2; 11.5, 8.3, 6.6 |
+| clock-pin slew at TT | 55 ps | 41.9 ps | 41.9 ps |
+| clock network and standard-cell power | 6.0 and 23.0 mW | 5.05 and 22.73 mW on the patched workload | 5.08 and 22.88 mW |
+| SLVT, IR drop, router markers | 35%, 3%, 0 | unchanged cells, 1.95%, 0 | 12.2%, 1.95%, 0 |
+| bench, coverage, mutants | bit-exact, 990 sites, 90%, 26 of 30 and 14 of 20 | 12 of 12 runs, 1000, 99.5% lines, 29 of 30 and 19 of 20 | same |
+| equivalence | the patched RTL | 21,996 registers and 103 outputs proved | the frozen RTL |
+| LEF and pins | identical to 1.2 | identical, byte for byte | n/a |
+
+The ECO nets over the placement are in `runs/eco_nets_run25.png`, the
+routed metals in `runs/layout_run25.png`, and excerpts of the frozen,
+equivalence and crossing reports in `runs/eco_reports_run25.txt`. The
+trace of release 1.2's hold buffers and deeper tree, which release 1.3
+cannot change, is in `runs/review_hold_tree.rst`.
 
 ## Release 1.2
 
@@ -199,11 +246,12 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model's tests, `signoff run signoff/rmsc.toml --only
-lock,design,bench,coverage,mutants`, the equivalence proof of the read-back
-margin mutant, the flow from synthesis through global
-placement and scan stitching with the floorplan check and the spare plan's
-fault test, `signoff run --early`
-on the stitched database, and the four-state reset simulation. It passed on
+lock,design,bench,coverage,mutants`, the same for release 1.3 on the
+patched sources with the patched model's tests (`make ci-eco`), the
+equivalence proof of the read-back margin mutant, the flow from synthesis
+through global placement and scan stitching with the floorplan check and
+the spare plan's fault test, `signoff run --early` on the stitched
+database, and the four-state reset simulation. It passed on
 a fresh clone of commit b65cc67 with an empty HOME in 12 minutes.
 
 | target | what it builds |
@@ -217,7 +265,11 @@ a fresh clone of commit b65cc67 with an empty HOME in 12 minutes.
 | `make clocks` | insertion, port-register skew and clock-pin slew by mode and corner |
 | `make picture` | the floorplan by unit and the routed picture |
 | `make clock-power` | the clock trees by level, power by cell group and the hold buffers by the pin they protect, with the activity of the last sign-off run |
-| `make signoff` | all of the above, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for a release |
+| `make eco-sources eco-synth` | the release 1.3 sources in `build/rmsc-eco/src`, and their synthesis with the frozen settings |
+| `make eco-layout` | the ECO stage on release 1.2's final database, after its digest check |
+| `make eco-start-check`, `make eco-digest` | the digest check alone, and the committed digest written again from release 1.2's database |
+| `make signoff-base`, `make signoff-eco` | sign-off of release 1.2's layout, and of the ECO with its final database, views, pictures, masks by layer and the project's checks |
+| `make signoff` | both sign-offs, one after the other; `SIGNOFF_FLAGS=--release` for a release |
 
 `build/` holds everything built and is not committed. Each stage reruns only
 when the content of its inputs changes.
