@@ -252,7 +252,7 @@ equivalence proof of the read-back margin mutant, the flow from synthesis
 through global placement and scan stitching with the floorplan check and
 the spare plan's fault test, `signoff run --early` on the stitched
 database, and the four-state reset simulation. It passed on
-a fresh clone of commit b65cc67 with an empty HOME in 12 minutes.
+a fresh clone of commit fc082d5 with an empty HOME in 19 minutes.
 
 | target | what it builds |
 |---|---|
