@@ -30,7 +30,7 @@ ORFS_REPORTS := $(FLOW_BUILD)/reports/asap7/rmsc/base
 RTL := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
 COMMON := flow/open.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-eco ci-equiv ci-physical ci-flow check-floorplan check-spares-faults clean FORCE
+.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-eco ci-frame-start ci-equiv ci-physical ci-flow check-floorplan check-spares-faults clean FORCE
 all: place
 
 # Content stamps
@@ -129,11 +129,11 @@ check-spares-faults: $(BUILD)/4_2_scan_chains.odb
 
 # The checks that run on every landing: the model's own tests, the bench
 # with coverage and mutants on the RTL and on the RTL of release 1.3, the
-# equivalence proof of the mutant that no test can catch, the flow through
-# global placement with the early sign-off of its constraints, and the
-# four-state simulation.
+# faults planted in FRAME_START, the equivalence proof of the mutant that no
+# test can catch, the flow through global placement with the early sign-off
+# of its constraints, and the four-state simulation.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-eco ci-equiv ci-physical
+	$(MAKE) --no-print-directory -j 2 ci-function ci-eco ci-frame-start ci-equiv ci-physical
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -147,6 +147,11 @@ ci-eco:
 	bash eco/apply.sh build/rmsc-eco/src
 	python3 -m pytest -q build/rmsc-eco/src/model/test_model.py
 	signoff run signoff/rmsc-eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-eco
+
+# Each planted FRAME_START fault must fail the patched bench in the runs
+# that its patch names.
+ci-frame-start:
+	bash tests/frame_start/run.sh
 
 ci-equiv:
 	bash tests/equiv/run.sh engine_margin
