@@ -98,11 +98,20 @@ plusargs                       what it checks                                   
 ``+test=stalls +seed=N``       case ``stalls`` with random ``pix_valid`` gaps, long    R1
                                pauses at band, stripe and frame starts, random
                                ``bay_ready``, AXI latency, ``rvalid`` gaps and a
-                               random outstanding limit; bit-exact
+                               random outstanding limit, and ``bay_ready`` held
+                               low from the start until the engine has held the
+                               input off for 300 cycles; bit-exact; then a core
+                               reset and the case again at full rate on a slow
+                               fabric (latency 700 to 720 cycles, one burst at a
+                               time), bit-exact
 ``+test=frames``               case ``frames``: registers for odd frames written       R2, second
                                just after the first word of the frame before, for      review 1
                                even frames after its last word and 16 ``hclk``
-                               cycles before their own; bit-exact
+                               cycles before their own; bit-exact; CTRL.ENABLE
+                               written 0 during the last frame, a pause of four
+                               cycles before the last word, which must be taken,
+                               and the first word of a next frame offered right
+                               after it, which must not be
 ``+test=core_reset``           ``core_rst_n`` alone while output runs, a pixel word    R3, R4, R7,
                                is offered with ``pix_ready`` high, and a burst is      second
                                outstanding on a slow fabric (one burst at a time,      review 4
@@ -151,7 +160,8 @@ plusargs                       what it checks                                   
                                each cycle around the release
 ``+test=limits``               case ``limits`` bit-exact and its vectors read back     R5, second
                                (offsets 0 and 127 at the stripe edges, ties, ratio     review 1
-                               at 0 and 1024, saturated sites, first frame); the
+                               at 0 and 1024, saturated sites, first frame, long
+                               white sites below 256 in a dark frame); the
                                flat band's output is the same for any offset, so
                                only its vectors show which tied offset won
 ``+test=errors``               case ``errors`` (wrong tags, one SLVERR) bit-exact,     second
@@ -306,6 +316,82 @@ correct and the bench has no rule to fail the mutant. It stays a survivor
 until the interface fixes the order, for example no new burst until the
 beats owed at the release have been taken, and the bench then checks it.
 A proof cannot stand in, since the ports differ.
+
+Pixel input at other seeds
+--------------------------
+
+The draws at seeds 2, 3 and 4 left nine survivors in the pixel input and
+the modules inside it. Six now fail a run, and three change no output.
+
+=============================================  ======================================  ==============================
+mutant                                         covered by                              result
+=============================================  ======================================  ==============================
+``rmsc_pix_in``: bit 1 of ``fetch_count +      the slow-fabric pass of ``stalls``      caught, watchdog
+{1'b0, fetch_push}`` stuck at 0
+``rmsc_log2`` in ``u_long_log2``: the          the dark frame of case ``limits``       caught, ``limits`` mismatches
+nibble shift of values below 256 loses bit 1                                           from site 6144
+``rmsc_pix_in``: ``gate_margin != 16'd0``      the output stall of ``stalls``          caught, ``stalls`` mismatches
+stuck at 1 in ``gate_open``                                                            from site 624
+``rmsc_pix_in``: ``(take_valid || pix_ready)   the frame end without ENABLE in         caught, the next frame's word
+&& take_at_last`` stuck at 0 in ``frame_hold`` ``frames``                              is taken
+``rmsc_pix_in``: ``take_valid || pix_ready``   the same                                caught, the last word is never
+stuck at 1 in ``frame_hold``                                                           taken
+``rmsc_pix_in``: bit 1 of the next             the same                                caught, the next frame's word
+``take_row`` inverted                                                                  is taken
+``rmsc_icg`` in ``u_stage_a_gate``: SE stuck   none                                    no output changes
+at 1
+``rmsc_pix_in``: ``gate_margin[10]`` stuck     none                                    no output changes
+at 0 in ``gate_open``
+``rmsc_ratio_trk``: bit 5 of ``12'hfff``       none                                    no output changes
+inverted in ``normalized``
+=============================================  ======================================  ==============================
+
+We applied each mutant by hand to a copy of the RTL and ran all twelve
+runs. The bench passed each of them before these checks were added, and
+after them the runs named above fail, with the RTL's assertions switched
+off as in the draw.
+
+The fetch queue mutant loses both queued fetches when a third band starts
+while two are waiting, so the infill waits for a tile that is never
+fetched. With one burst at a time and a latency of 700 cycles, a band's
+fetch takes about 3,000 cycles and two bands queue behind it.
+
+The encoder mutant shifts values below 256 by zero or one nibble instead of
+two or three. Until now no case had a long white site below 256, so the
+``limits`` case gained a third frame of one band whose long white sites lie
+between 43 and 198, and ``generate.py`` checks that claim.
+
+With the output held, the input runs two bands ahead of the leading edge
+and waits at the write gate, with the margin at 0. The gate mutant then
+takes one more column and overwrites a column that the leading edge has not
+read yet, and the output of block 39 of band 0 differs.
+
+The three frame-end mutants show only while ``CTRL.ENABLE`` is 0 at a frame
+end, which no run had. The take-row mutant flips bit 1 of the row count on
+every word, so the last band ends two rows early and the frame end is not
+found. The four-cycle pause before the last word makes the hold that is
+stuck at 1 refuse the last word as well.
+
+The stage A clock gate, always on, loads the stage A registers in cycles
+without a pop. Each reader of those registers is enabled by
+``stage_a_valid`` or one cycle after it (stage B, the descriptor slots, the
+address sums and ``fetch_parity``), and it then sees the value of the last
+pop, which both designs hold. The outputs are the same in every cycle. A
+miter of ``rmsc_pix_in`` with that invariant would prove it, like the
+read-back margin proof, but it was not written.
+
+The margin bit mutant differs from the RTL only when the write gate margin
+is exactly 1,024 columns, which needs the leading edge 14 bands ahead of the
+band being popped. The window reads only written columns, so the leading
+edge is about two bands ahead of the gate band at most, and the margin
+stays far below 1,024. A proof needs the window and the pixel input
+together, and was not written.
+
+The tracker's saturation of the normalized log is dead logic. The short
+log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
+so their sum never reaches 4,096 and the inverted constant is never
+selected. A bounded proof of ``rmsc_ratio_trk`` with its short log below
+3,072 would show it, and was not written.
 
 Release 1.3 bench
 =================
