@@ -320,30 +320,37 @@ A proof cannot stand in, since the ports differ.
 Pixel input at other seeds
 --------------------------
 
-The draws at seeds 2, 3 and 4 left nine survivors in the pixel input and
-the modules inside it. Six now fail a run, and three change no output.
+The draws at seeds 2 to 6 left eleven survivors in the pixel input and
+the modules inside it. Seven now fail a run, and four change no output.
 
 =============================================  ======================================  ==============================
 mutant                                         covered by                              result
 =============================================  ======================================  ==============================
-``rmsc_pix_in``: bit 1 of ``fetch_count +      the slow-fabric pass of ``stalls``      caught, watchdog
-{1'b0, fetch_push}`` stuck at 0
+``rmsc_pix_in``: bit 1 of the sum              the slow-fabric pass of ``stalls``      caught, watchdog
+``fetch_count + {1'b0, fetch_push}`` stuck
+at 0
 ``rmsc_log2`` in ``u_long_log2``: the          the dark frame of case ``limits``       caught, ``limits`` mismatches
 nibble shift of values below 256 loses bit 1                                           from site 6144
 ``rmsc_pix_in``: ``gate_margin != 16'd0``      the output stall of ``stalls``          caught, ``stalls`` mismatches
 stuck at 1 in ``gate_open``                                                            from site 624
-``rmsc_pix_in``: ``(take_valid || pix_ready)   the frame end without ENABLE in         caught, the next frame's word
-&& take_at_last`` stuck at 0 in ``frame_hold`` ``frames``                              is taken
+``rmsc_pix_in``: the ``frame_hold`` term       the frame end without ENABLE in         caught, the next frame's word
+``(take_valid || pix_ready) && take_at_last``  ``frames``                              is taken
+stuck at 0
 ``rmsc_pix_in``: ``take_valid || pix_ready``   the same                                caught, the last word is never
 stuck at 1 in ``frame_hold``                                                           taken
 ``rmsc_pix_in``: bit 1 of the next             the same                                caught, the next frame's word
 ``take_row`` inverted                                                                  is taken
+``rmsc_pix_in``: the ``take_last_band_now``    the dark frame of case ``limits``       caught, FRAME_COUNT 2 and no
+term ``live_config.bands_m1 == 6'd0`` stuck                                            frame end at site 7167
+at 0
 ``rmsc_icg`` in ``u_stage_a_gate``: SE stuck   none                                    no output changes
 at 1
 ``rmsc_pix_in``: ``gate_margin[10]`` stuck     none                                    no output changes
 at 0 in ``gate_open``
 ``rmsc_ratio_trk``: bit 5 of ``12'hfff``       none                                    no output changes
 inverted in ``normalized``
+``rmsc_ratio_trk``: ``load`` inverted as the   none                                    no output changes
+condition of ``load_stage_value``
 =============================================  ======================================  ==============================
 
 We applied each mutant by hand to a copy of the RTL and ran all twelve
@@ -359,7 +366,9 @@ fetch takes about 3,000 cycles and two bands queue behind it.
 The encoder mutant shifts values below 256 by zero or one nibble instead of
 two or three. Until now no case had a long white site below 256, so the
 ``limits`` case gained a third frame of one band whose long white sites lie
-between 43 and 198, and ``generate.py`` checks that claim.
+between 43 and 198, and ``generate.py`` checks that claim. That frame is
+also the first with one band and one stripe, whose first word already
+belongs to the last band, so it catches the mutant that misses that case.
 
 With the output held, the input runs two bands ahead of the leading edge
 and waits at the write gate, with the margin at 0. The gate mutant then
@@ -392,6 +401,13 @@ log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
 so their sum never reaches 4,096 and the inverted constant is never
 selected. A bounded proof of ``rmsc_ratio_trk`` with its short log below
 3,072 would show it, and was not written.
+
+The inverted load condition loads ``load_stage_value`` in every cycle but
+the load, so the ratio takes the initial ratio of the cycle before the
+load. That is the same value, since the active settings switch at the
+frame's first pop, two cycles before the load, and cannot switch again
+for at least a band. A proof would tie the load to that pop through the
+site pipeline.
 
 Release 1.3 bench
 =================
