@@ -29,7 +29,7 @@
    int word_count = 0;
    int site_count = 0;
    int frame_count = 0;
-@@ -206,6 +217,14 @@
+@@ -208,6 +219,14 @@
    logic   bay_ready_before = 1'b0;
    logic [23:0] bay_data_before = 24'h0;
  
@@ -44,7 +44,7 @@
    // AXI slave
    logic [31:0] burst_address [MAX_BURSTS];
    longint      burst_start [MAX_BURSTS];
-@@ -245,6 +264,7 @@
+@@ -247,6 +266,7 @@
    logic        ahb_seen_resp = 1'b0;
    logic [31:0] ahb_seen_rdata = 32'h0;
    logic        ahb_seen_reset_n = 1'b0;
@@ -52,7 +52,7 @@
    event        ahb_edge;
  
    // utilities
-@@ -669,6 +689,7 @@
+@@ -674,6 +694,7 @@
      ahb_seen_resp = other_phase ? 1'b0 : ahb_hresp;
      ahb_seen_rdata = other_phase ? 32'h0 : ahb_hrdata;
      ahb_seen_reset_n = hresetn;
@@ -60,7 +60,7 @@
  
      // other slave, OKAY after its wait states, and at once for IDLE
      if (ahb_hready) begin
-@@ -849,13 +870,13 @@
+@@ -854,13 +875,13 @@
      ahb_sequence(2, complete);
      if (!complete || sequence_error[0] || sequence_error[1]) begin
        fail($sformatf("AHB write and read in the first hclk cycle after %s not served", after));
@@ -77,7 +77,7 @@
    endtask
  
    // resets
-@@ -895,7 +916,7 @@
+@@ -900,7 +921,7 @@
    task automatic load_case(input string name);
      string folder;
      int geometry_words;
@@ -86,7 +86,7 @@
      case_name = name;
      foreach (pix_words[i]) pix_words[i] = END_MARK;
      foreach (bay_words[i]) bay_words[i] = END_MARK;
-@@ -969,7 +990,225 @@
+@@ -974,7 +995,225 @@
      end
    endtask
  
@@ -313,7 +313,7 @@
      int writer_phase;
      if (!restarted) begin
        pix_taken = 0;
-@@ -981,6 +1220,7 @@
+@@ -986,6 +1225,7 @@
      end
      mismatches = 0;
      fallback_sites = 0;
@@ -321,7 +321,7 @@
      idle_cycles = 0;
      idle_reports = 0;
      held_cycles = 0;
-@@ -989,7 +1229,7 @@
+@@ -994,7 +1234,7 @@
      pix_random = 1'b0;
      phase++;
      ahb_lock();
@@ -330,7 +330,7 @@
      register_image[REG_STATUS / 4] = 32'h0;
      write_frame_registers(0);
      frame_written[0] = 1'b1;
-@@ -998,6 +1238,7 @@
+@@ -1003,6 +1243,7 @@
      writer_phase = phase;
      fork
        frame_writer(writer_phase, late_percent);
@@ -338,7 +338,7 @@
      join_none
    endtask
  
-@@ -1026,11 +1267,13 @@
+@@ -1031,11 +1272,13 @@
    localparam int STATUS_EXACT = 0;
    localparam int STATUS_READ_ERROR = 1;
    localparam int STATUS_UNCHECKED = 2;
@@ -352,7 +352,7 @@
      repeat (64) @(ahb_edge);
      ahb_lock();
      ahb_read(REG_RATIO, value);
-@@ -1038,17 +1281,38 @@
+@@ -1043,17 +1286,38 @@
      ahb_read(REG_FRAME_COUNT, value);
      if (value != (final_words[2] & 32'hFFFF)) fail($sformatf("FRAME_COUNT %0d, expected %0d", value, final_words[2]));
      ahb_read(REG_STATUS, value);
@@ -393,7 +393,7 @@
      end else begin
        note($sformatf("final RATIO %0d and FRAME_COUNT %0d", final_words[0], final_words[2]));
      end
-@@ -1114,9 +1378,11 @@
+@@ -1187,9 +1451,11 @@
      int whole_case;
      load_case("workload");
      set_full_rate();
@@ -405,15 +405,17 @@
      if (site_count <= SUSTAINED_SITE) begin
        fail($sformatf("case workload has %0d sites, none after band 4", site_count));
        return;
-@@ -1138,17 +1404,25 @@
+@@ -1211,20 +1477,28 @@
    task automatic run_stalls();
      load_case("stalls");
      set_stalls();
 +    clear_stop = 5;
      start_case(30, 1'b0);
+     hold_output_until_input_waits();
      finish_case("stalls");
      check_final(STATUS_EXACT);
 +    check_clear_sweeps();
+     replay_with_slow_fabric();
    endtask
  
    task automatic run_frames();
@@ -424,6 +426,7 @@
 +    write_register(REG_IRQ_ENABLE, FRAME_START);
 +    ahb_unlock();
 +    start_case(ALTERNATE, 1'b0, 1'b1);
+     fork offer_frame_after_last(); join_none
      finish_case("frames");
      check_final(STATUS_EXACT);
 +    if (frame_start_races != frame_count - 1) begin
@@ -432,7 +435,7 @@
    endtask
  
    // Disables frame starts, resets the core alone, then plays the case afresh.
-@@ -1187,6 +1461,7 @@
+@@ -1263,6 +1537,7 @@
      int target;
      int tries;
      int failures_before;
@@ -440,7 +443,7 @@
      load_case("resets");
      set_full_rate();
  
-@@ -1209,6 +1484,8 @@
+@@ -1285,6 +1560,8 @@
      ahb_lock();
      write_register(REG_CTRL, register_image[REG_CTRL / 4] & ~32'h1);
      repeat (20) @(ahb_edge);
@@ -449,7 +452,7 @@
      wait (out_count > 0 || pix_taken >= word_count - 64);
  
      // reset with bursts outstanding and a pixel word in transfer
-@@ -1236,6 +1513,18 @@
+@@ -1312,6 +1589,18 @@
      if (failures == failures_before) begin
        note("pix_ready, bay_valid low and no new read address from the synchronized core reset to its release");
      end
@@ -468,7 +471,7 @@
      ahb_unlock();
  
      // fresh case, its first word offered from the first cycle after the reset
-@@ -1245,11 +1534,21 @@
+@@ -1321,11 +1610,21 @@
      end else begin
        note("first word offered from the core reset on and not taken until CTRL.ENABLE is written 1");
      end
@@ -490,7 +493,7 @@
    endtask
  
    // Band-start latency
-@@ -1283,8 +1582,10 @@
+@@ -1359,8 +1658,10 @@
        pulse_resets(1'b1, 1'b0, 1'b0);
        pix_start_cycle = cycle + longint'(START_DELAY + k);
        ahb_unlock();
@@ -501,7 +504,7 @@
  
        // The phase is the bench's only if the first word was offered on time.
        if (first_in_cycle != pix_start_cycle + 1) begin
-@@ -1318,6 +1619,166 @@
+@@ -1394,6 +1695,166 @@
      end
    endtask
  
@@ -668,7 +671,7 @@
    task automatic run_axi_reset();
      int target;
      int tries;
-@@ -1366,12 +1827,14 @@
+@@ -1442,12 +1903,14 @@
      end
      check_final(STATUS_READ_ERROR);
      fallback_allowed = 1'b0;
@@ -683,7 +686,7 @@
      logic [31:0] value;
      load_case("resets");
      set_full_rate();
-@@ -1381,6 +1844,13 @@
+@@ -1457,6 +1920,13 @@
      wait (pix_taken >= target);
      ahb_lock();
  
@@ -697,7 +700,7 @@
      // reset during register reads, with HREADYOUT high
      for (int i = 0; i < MAX_SEQUENCE; i++) ahb_set(i, 1'b0, 12'(4 * (i % REGISTERS)), 32'h0);
      fork
-@@ -1392,10 +1862,12 @@
+@@ -1468,10 +1938,12 @@
          if (!ahb_hreadyout) fail("HREADYOUT low when the AHB reset was asserted");
          $display("AHB reset at cycle %0d: %0d sites out", cycle, out_count);
          pulse_resets(1'b0, 1'b0, 1'b1);
@@ -710,7 +713,7 @@
  
      // registers back to their reset values, then restored
      expect_register(REG_CTRL, RESET_VALUE[1], "after the AHB reset");
-@@ -1403,13 +1875,16 @@
+@@ -1479,13 +1951,16 @@
      expect_register(REG_RATIO_INIT, RESET_VALUE[3], "after the AHB reset");
      ahb_read(REG_ID, value);
      if (value != RESET_VALUE[0]) fail($sformatf("ID reads %08h after the AHB reset", value));
@@ -728,7 +731,7 @@
      replay_after_core_reset("after AHB reset and core reset");
    endtask
  
-@@ -1719,9 +2194,9 @@
+@@ -1795,9 +2270,9 @@
      note("unaligned PREV_BASE and PREV_STRIDE read back with bits 8:0 zero");
  
      // STATUS cannot be set by software, irq follows STATUS & IRQ_ENABLE
@@ -740,7 +743,7 @@
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with STATUS zero");
      ahb_write(REG_IRQ_ENABLE, 32'h0);
-@@ -1769,37 +2244,53 @@
+@@ -1845,37 +2320,53 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
@@ -803,7 +806,7 @@
      check_vectors();
    endtask
  
-@@ -1807,9 +2298,11 @@
+@@ -1883,9 +2374,11 @@
      load_case("errors");
      set_full_rate();
      axi_latency_max = 20;
@@ -815,7 +818,7 @@
      note($sformatf("%0d bursts served, %0d of them with SLVERR on their first beat", bursts_accepted, error_bursts));
    endtask
  
-@@ -1820,6 +2313,7 @@
+@@ -1896,6 +2389,7 @@
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
