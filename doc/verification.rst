@@ -98,7 +98,9 @@ plusargs                       what it checks                                   
 ``+test=stalls +seed=N``       case ``stalls`` with random ``pix_valid`` gaps, long    R1
                                pauses at band, stripe and frame starts, random
                                ``bay_ready``, AXI latency, ``rvalid`` gaps and a
-                               random outstanding limit; bit-exact
+                               random outstanding limit, and a hold of 300 cycles
+                               after column 32 of band 0, which block 0 must wait
+                               out; bit-exact
 ``+test=frames``               case ``frames``: registers for odd frames written       R2, second
                                just after the first word of the frame before, for      review 1
                                even frames after its last word and 16 ``hclk``

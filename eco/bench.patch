@@ -29,7 +29,7 @@
    int word_count = 0;
    int site_count = 0;
    int frame_count = 0;
-@@ -206,6 +217,9 @@
+@@ -208,6 +219,9 @@
    logic   bay_ready_before = 1'b0;
    logic [23:0] bay_data_before = 24'h0;
  
@@ -39,7 +39,7 @@
    // AXI slave
    logic [31:0] burst_address [MAX_BURSTS];
    longint      burst_start [MAX_BURSTS];
-@@ -245,6 +259,7 @@
+@@ -247,6 +261,7 @@
    logic        ahb_seen_resp = 1'b0;
    logic [31:0] ahb_seen_rdata = 32'h0;
    logic        ahb_seen_reset_n = 1'b0;
@@ -47,7 +47,7 @@
    event        ahb_edge;
  
    // utilities
-@@ -669,6 +684,7 @@
+@@ -672,6 +687,7 @@
      ahb_seen_resp = other_phase ? 1'b0 : ahb_hresp;
      ahb_seen_rdata = other_phase ? 32'h0 : ahb_hrdata;
      ahb_seen_reset_n = hresetn;
@@ -55,7 +55,7 @@
  
      // other slave, OKAY after its wait states, and at once for IDLE
      if (ahb_hready) begin
-@@ -849,13 +865,13 @@
+@@ -852,13 +868,13 @@
      ahb_sequence(2, complete);
      if (!complete || sequence_error[0] || sequence_error[1]) begin
        fail($sformatf("AHB write and read in the first hclk cycle after %s not served", after));
@@ -72,7 +72,7 @@
    endtask
  
    // resets
-@@ -895,7 +911,7 @@
+@@ -898,7 +914,7 @@
    task automatic load_case(input string name);
      string folder;
      int geometry_words;
@@ -81,7 +81,7 @@
      case_name = name;
      foreach (pix_words[i]) pix_words[i] = END_MARK;
      foreach (bay_words[i]) bay_words[i] = END_MARK;
-@@ -969,7 +985,151 @@
+@@ -972,7 +988,151 @@
      end
    endtask
  
@@ -234,7 +234,7 @@
      int writer_phase;
      if (!restarted) begin
        pix_taken = 0;
-@@ -989,7 +1149,7 @@
+@@ -992,7 +1152,7 @@
      pix_random = 1'b0;
      phase++;
      ahb_lock();
@@ -243,7 +243,7 @@
      register_image[REG_STATUS / 4] = 32'h0;
      write_frame_registers(0);
      frame_written[0] = 1'b1;
-@@ -998,6 +1158,7 @@
+@@ -1001,6 +1161,7 @@
      writer_phase = phase;
      fork
        frame_writer(writer_phase, late_percent);
@@ -251,7 +251,7 @@
      join_none
    endtask
  
-@@ -1026,11 +1187,13 @@
+@@ -1029,11 +1190,13 @@
    localparam int STATUS_EXACT = 0;
    localparam int STATUS_READ_ERROR = 1;
    localparam int STATUS_UNCHECKED = 2;
@@ -265,7 +265,7 @@
      repeat (64) @(ahb_edge);
      ahb_lock();
      ahb_read(REG_RATIO, value);
-@@ -1038,17 +1201,37 @@
+@@ -1041,17 +1204,37 @@
      ahb_read(REG_FRAME_COUNT, value);
      if (value != (final_words[2] & 32'hFFFF)) fail($sformatf("FRAME_COUNT %0d, expected %0d", value, final_words[2]));
      ahb_read(REG_STATUS, value);
@@ -305,7 +305,7 @@
      end else begin
        note($sformatf("final RATIO %0d and FRAME_COUNT %0d", final_words[0], final_words[2]));
      end
-@@ -1146,9 +1329,15 @@
+@@ -1165,9 +1348,15 @@
    task automatic run_frames();
      load_case("frames");
      set_full_rate();
@@ -322,7 +322,7 @@
    endtask
  
    // Disables frame starts, resets the core alone, then plays the case afresh.
-@@ -1187,6 +1376,7 @@
+@@ -1206,6 +1395,7 @@
      int target;
      int tries;
      int failures_before;
@@ -330,7 +330,7 @@
      load_case("resets");
      set_full_rate();
  
-@@ -1209,6 +1399,8 @@
+@@ -1228,6 +1418,8 @@
      ahb_lock();
      write_register(REG_CTRL, register_image[REG_CTRL / 4] & ~32'h1);
      repeat (20) @(ahb_edge);
@@ -339,7 +339,7 @@
      wait (out_count > 0 || pix_taken >= word_count - 64);
  
      // reset with bursts outstanding and a pixel word in transfer
-@@ -1236,6 +1428,18 @@
+@@ -1255,6 +1447,18 @@
      if (failures == failures_before) begin
        note("pix_ready, bay_valid low and no new read address from the synchronized core reset to its release");
      end
@@ -358,7 +358,7 @@
      ahb_unlock();
  
      // fresh case, its first word offered from the first cycle after the reset
-@@ -1245,6 +1449,14 @@
+@@ -1264,6 +1468,14 @@
      end else begin
        note("first word offered from the core reset on and not taken until CTRL.ENABLE is written 1");
      end
@@ -373,7 +373,7 @@
      start_case(0, 1'b1);
      finish_case("after core reset");
      check_final(STATUS_EXACT);
-@@ -1372,6 +1584,7 @@
+@@ -1391,6 +1603,7 @@
    task automatic run_ahb_reset();
      int target;
      bit complete;
@@ -381,7 +381,7 @@
      logic [31:0] value;
      load_case("resets");
      set_full_rate();
-@@ -1381,6 +1594,13 @@
+@@ -1400,6 +1613,13 @@
      wait (pix_taken >= target);
      ahb_lock();
  
@@ -395,7 +395,7 @@
      // reset during register reads, with HREADYOUT high
      for (int i = 0; i < MAX_SEQUENCE; i++) ahb_set(i, 1'b0, 12'(4 * (i % REGISTERS)), 32'h0);
      fork
-@@ -1392,10 +1612,12 @@
+@@ -1411,10 +1631,12 @@
          if (!ahb_hreadyout) fail("HREADYOUT low when the AHB reset was asserted");
          $display("AHB reset at cycle %0d: %0d sites out", cycle, out_count);
          pulse_resets(1'b0, 1'b0, 1'b1);
@@ -408,7 +408,7 @@
  
      // registers back to their reset values, then restored
      expect_register(REG_CTRL, RESET_VALUE[1], "after the AHB reset");
-@@ -1403,13 +1625,15 @@
+@@ -1422,13 +1644,15 @@
      expect_register(REG_RATIO_INIT, RESET_VALUE[3], "after the AHB reset");
      ahb_read(REG_ID, value);
      if (value != RESET_VALUE[0]) fail($sformatf("ID reads %08h after the AHB reset", value));
@@ -425,7 +425,7 @@
      replay_after_core_reset("after AHB reset and core reset");
    endtask
  
-@@ -1719,9 +1943,9 @@
+@@ -1738,9 +1962,9 @@
      note("unaligned PREV_BASE and PREV_STRIDE read back with bits 8:0 zero");
  
      // STATUS cannot be set by software, irq follows STATUS & IRQ_ENABLE
@@ -437,7 +437,7 @@
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with STATUS zero");
      ahb_write(REG_IRQ_ENABLE, 32'h0);
-@@ -1769,28 +1993,42 @@
+@@ -1788,28 +2012,42 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
@@ -489,7 +489,7 @@
      ahb_unlock();
    endtask
  
-@@ -1820,6 +2058,7 @@
+@@ -1839,6 +2077,7 @@
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
