@@ -142,7 +142,7 @@ plusargs                       what it checks                                   
                                for unused addresses, bad sizes, misalignment and
                                writes to ID, RATIO, FRAME_COUNT and VECTOR, with no
                                change; an unselected transfer ignored; case
-                               ``registers`` (a stripe of 17 bands) bit-exact, all
+                               ``registers`` (a stripe of 18 bands) bit-exact, all
                                256 vectors read back, then W1C of each STATUS bit
                                and ``irq``; then writes and reads with ``hresetn``
                                low in scan mode (``scan_en`` low), which must keep

@@ -1,7 +1,7 @@
 Written by eco/make_cases_patch.sh from the patched model; run it again instead of editing this file.
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -65,8 +65,9 @@
+@@ -67,8 +67,9 @@
                                                   band, bit 21 set on every word
  vectors.hex        model/rmsc_model.py          the 256 vector words after the case,
                                                   ``ffffffff`` where none was written
@@ -13,7 +13,7 @@ Written by eco/make_cases_patch.sh from the patched model; run it again instead 
  =================  ===========================  ==============================================
  
  The registers of ``frames.hex`` are written before the frame that they
-@@ -79,5 +80,11 @@
+@@ -81,5 +82,11 @@
  ``16i+15:16i``. A burst listed in ``errors.hex`` gets SLVERR on its first
  beat every time it is read.
  
@@ -49,7 +49,7 @@ Written by eco/make_cases_patch.sh from the patched model; run it again instead 
 --- a/tests/cases/registers/final.hex
 +++ b/tests/cases/registers/final.hex
 @@ -1,3 +1,3 @@
- 000001e8
+ 000001f9
 -00000000
 +00000008
  00000001
