@@ -129,7 +129,7 @@ check-spares-faults: $(BUILD)/4_2_scan_chains.odb
 
 # The checks that run on every landing: the model's own tests, the bench
 # with coverage and mutants on the RTL and on the RTL of release 1.3, the
-# equivalence proof of the mutant that no test can catch, the flow through
+# equivalence proofs of the mutants that no test can catch, the flow through
 # global placement with the early sign-off of its constraints, and the
 # four-state simulation.
 ci:
@@ -150,6 +150,7 @@ ci-eco:
 
 ci-equiv:
 	bash tests/equiv/run.sh engine_margin
+	bash tests/equiv/run.sh read_counted
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

@@ -309,6 +309,87 @@ until the interface fixes the order, for example no new burst until the
 beats owed at the release have been taken, and the bench then checks it.
 A proof cannot stand in, since the ports differ.
 
+Datapath survivors of seeds 3 to 6
+----------------------------------
+
+The draws with ``--seed`` 3 to 6 left seven survivors in the window, the
+matchers, best select and the infill. Three now fail a run, one is proved
+equivalent, two change no output and one changes only a vector written
+inside a core reset:
+
+=============================================  ======================================  ==============================
+mutant                                         covered by                              result
+=============================================  ======================================  ==============================
+``rmsc_window``: ``match_block[5]`` stuck at   the input held after column 32 of       caught, both ``stalls`` runs
+1 in ``lookahead_insert`` (seed 6)             band 0 in ``stalls``                    mismatch
+``rmsc_window``: ``!shift`` stuck at 0 in      the same hold                           caught, both ``stalls`` runs
+``waiting`` (seed 6)                                                                   end in the watchdog
+``rmsc_best``: offset bit 6 of the last        the tie band of case ``registers``      caught, eight vectors differ
+matcher stuck at 1 in the compare (seed 6)                                             in ``registers``
+``rmsc_window``: ``read_counted`` inverted     equivalence proof, ``bash               proved equivalent,
+after its load select (seed 4)                 tests/equiv/run.sh read_counted``       ``EQUIV PASS read_counted``
+``rmsc_infill``: ``u_quad_gate`` not forced    no output changes (below)               survives, no proof yet
+on in reset (seed 3)
+``rmsc_matcher``: ``u_best_gate`` of matcher   no output changes (below)               survives, no proof yet
+6 not forced on in reset (seed 6)
+``rmsc_best``: ``vector_valid`` without        a vector write inside a core reset,     survives, no port can show
+reset (seed 4)                                 which the interface leaves free         it
+=============================================  ======================================  ==============================
+
+Input held inside a band. Within a band the input fills columns much
+faster than the window uses them, so the window had only ever waited for a
+column of the next band, where it inserts an invalid column instead. The
+``stalls`` runs now hold the input for 300 cycles after column 32 of band
+0. The window has then refilled columns 0 to 32 and block 0 reaches its
+last step without column 33. The RTL waits and stays bit-exact. The first
+mutant inserts an invalid column and the output differs, and the second
+never shifts again, so the run ends in the watchdog.
+
+Tie won by the last matcher. The compare mutant makes the last matcher's
+offset look 64 higher, which matters only when that matcher holds the
+lowest cost with an offset below 64 and another matcher ties it. Case
+``registers`` gains an eighteenth band of two flat levels with a short
+exposure of exactly a quarter, so the tracker settles and every candidate
+whose short columns are 63 and above costs the same. Offset ``127 - 2j``
+wins, and at blocks 32, 36, ..., 60 it is the last matcher's. The mutant
+picks a wrong winner there, and eight vector reads fail. The band's vectors
+replace those of band 13, and the first 17 bands keep their data.
+
+Count flag. The mutant inverts ``read_counted`` after its load select, so
+the flag toggles in every cycle without a read start. A read takes rows 0
+to 3 in the four cycles after its start, and the read position uses the
+flag only in row 3, where it is back to the RTL's value. The check in
+``tests/equiv/read_counted.sv`` keeps the mutant's register beside the
+RTL's and proves by induction that the two agree in rows 1 and 3 and
+differ in rows 0 and 2, and the ``ports`` job finds no difference at the
+window's outputs in 24 steps. ``tests/equiv/run.sh`` now maps register
+arrays to flops, so that both copies of the window start from zeros. The
+proof takes about 2 minutes.
+
+Clock gates without their reset force. Both gates load registers without
+reset that are always loaded again before they are used, so the lost force
+changes only what they hold between a reset and that load. The quad sums
+are loaded twice after each block is accepted before ``quad_valid`` lets
+step 8 pass, and their logs reach the output only in a band that uses the
+previous frame. A band whose tile failed passes step 8 without them, but it
+is then a fallback band, because a ready tile keeps its error flag until
+the infill releases it. A matcher's best is loaded at the first step of
+every block, before the best select reads it. A proof needs two copies
+with invariants that relate their differing state (the quad sums and the
+logs made from them in fallback blocks) and, for the infill, the tile flags
+held as ``rmsc_axi_rd`` holds them. We have not written it.
+
+Vector inside a core reset. Without its reset, ``vector_valid`` still
+falls in the second cycle of a core reset, since ``result_valid`` is reset.
+When the first reset edge finds a block's result ready, the mutant writes
+that block's vector, with the correct word, in the first cycle of the
+reset, where the RTL drops it. The interface (*Resets*) and the
+specification (*Clocks, resets and modes*, *Block vectors*) fix neither the
+cycle in which a vector is written nor the last block whose vector a core
+reset lets through, and the mutant acts like an engine that writes its
+vectors one cycle sooner. The bench cannot see from the ports which block
+was in flight, so no test can fail it, and it stays a survivor.
+
 Release 1.3 bench
 =================
 

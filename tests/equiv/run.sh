@@ -15,12 +15,13 @@ verdict() {
 trap 'verdict FAIL' ERR
 
 # Each mutant has a patch of one RTL file and a bound check that compares
-# the mutated expression with the RTL's.
+# the mutated expression with the RTL's. A module whose check needs
+# invariants of its own keeps them in MODULE_invariants.sv.
 patch=tests/equiv/$name.patch
 check=tests/equiv/$name.sv
 file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
 module=$(basename "$file" .sv)
-for f in "$check" "tests/equiv/${module}_miter.sv" "tests/equiv/${module}_invariants.sv"; do
+for f in "$check" "tests/equiv/${module}_miter.sv"; do
   if [ ! -f "$f" ]; then
     echo "missing $f"
     false
@@ -36,12 +37,16 @@ patch -s -d "$out/mutant" -p1 < "$patch"
 # Elaboration
 # Each copy is elaborated alone, since both define the same module names.
 # The RTL's own assertions are left out, and the gold copy carries the
-# invariants and the mutant check.
+# invariants and the mutant check. Register arrays are mapped to flops, so
+# that both copies start from zeros like every other register.
 for copy in gold mutant; do
   extra=""
   kept="select -assert-none t:\$check"
   if [ "$copy" = gold ]; then
-    extra="tests/equiv/${module}_invariants.sv $check"
+    extra=$check
+    if [ -f "tests/equiv/${module}_invariants.sv" ]; then
+      extra="tests/equiv/${module}_invariants.sv $extra"
+    fi
     kept="select -assert-count 1 t:\$check c:u_mutant_check.* %i"
   fi
   rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
@@ -49,6 +54,7 @@ for copy in gold mutant; do
     read_slang $out/$copy/rtl/rmsc_pkg.sv $rtl tests/equiv/icg_model.v $extra --top $module
     hierarchy -top $module
     proc
+    memory_map
     flatten
     chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* %u %d
     $kept
