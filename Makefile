@@ -129,9 +129,9 @@ check-spares-faults: $(BUILD)/4_2_scan_chains.odb
 
 # The checks that run on every landing: the model's own tests, the bench
 # with coverage and mutants on the RTL and on the RTL of release 1.3, the
-# faults planted in FRAME_START, the equivalence proof of the mutant that no
-# test can catch, the flow through global placement with the early sign-off
-# of its constraints, and the four-state simulation.
+# faults planted in FRAME_START, the equivalence proofs of the mutants that
+# no test can catch, the flow through global placement with the early
+# sign-off of its constraints, and the four-state simulation.
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-eco ci-frame-start ci-equiv ci-physical
 
@@ -155,6 +155,7 @@ ci-frame-start:
 
 ci-equiv:
 	bash tests/equiv/run.sh engine_margin
+	bash tests/equiv/run.sh read_counted
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

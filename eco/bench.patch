@@ -29,7 +29,7 @@
    int word_count = 0;
    int site_count = 0;
    int frame_count = 0;
-@@ -208,6 +219,14 @@
+@@ -210,6 +221,14 @@
    logic   bay_ready_before = 1'b0;
    logic [23:0] bay_data_before = 24'h0;
  
@@ -44,7 +44,7 @@
    // AXI slave
    logic [31:0] burst_address [MAX_BURSTS];
    longint      burst_start [MAX_BURSTS];
-@@ -247,6 +266,7 @@
+@@ -249,6 +268,7 @@
    logic        ahb_seen_resp = 1'b0;
    logic [31:0] ahb_seen_rdata = 32'h0;
    logic        ahb_seen_reset_n = 1'b0;
@@ -52,7 +52,7 @@
    event        ahb_edge;
  
    // utilities
-@@ -674,6 +694,7 @@
+@@ -677,6 +697,7 @@
      ahb_seen_resp = other_phase ? 1'b0 : ahb_hresp;
      ahb_seen_rdata = other_phase ? 32'h0 : ahb_hrdata;
      ahb_seen_reset_n = hresetn;
@@ -60,7 +60,7 @@
  
      // other slave, OKAY after its wait states, and at once for IDLE
      if (ahb_hready) begin
-@@ -854,13 +875,13 @@
+@@ -857,13 +878,13 @@
      ahb_sequence(2, complete);
      if (!complete || sequence_error[0] || sequence_error[1]) begin
        fail($sformatf("AHB write and read in the first hclk cycle after %s not served", after));
@@ -77,7 +77,7 @@
    endtask
  
    // resets
-@@ -900,7 +921,7 @@
+@@ -903,7 +924,7 @@
    task automatic load_case(input string name);
      string folder;
      int geometry_words;
@@ -86,7 +86,7 @@
      case_name = name;
      foreach (pix_words[i]) pix_words[i] = END_MARK;
      foreach (bay_words[i]) bay_words[i] = END_MARK;
-@@ -974,7 +995,225 @@
+@@ -977,7 +998,225 @@
      end
    endtask
  
@@ -313,7 +313,7 @@
      int writer_phase;
      if (!restarted) begin
        pix_taken = 0;
-@@ -986,6 +1225,7 @@
+@@ -989,6 +1228,7 @@
      end
      mismatches = 0;
      fallback_sites = 0;
@@ -321,7 +321,7 @@
      idle_cycles = 0;
      idle_reports = 0;
      held_cycles = 0;
-@@ -994,7 +1234,7 @@
+@@ -997,7 +1237,7 @@
      pix_random = 1'b0;
      phase++;
      ahb_lock();
@@ -330,7 +330,7 @@
      register_image[REG_STATUS / 4] = 32'h0;
      write_frame_registers(0);
      frame_written[0] = 1'b1;
-@@ -1003,6 +1243,7 @@
+@@ -1006,6 +1246,7 @@
      writer_phase = phase;
      fork
        frame_writer(writer_phase, late_percent);
@@ -338,7 +338,7 @@
      join_none
    endtask
  
-@@ -1031,11 +1272,13 @@
+@@ -1034,11 +1275,13 @@
    localparam int STATUS_EXACT = 0;
    localparam int STATUS_READ_ERROR = 1;
    localparam int STATUS_UNCHECKED = 2;
@@ -352,7 +352,7 @@
      repeat (64) @(ahb_edge);
      ahb_lock();
      ahb_read(REG_RATIO, value);
-@@ -1043,17 +1286,38 @@
+@@ -1046,17 +1289,38 @@
      ahb_read(REG_FRAME_COUNT, value);
      if (value != (final_words[2] & 32'hFFFF)) fail($sformatf("FRAME_COUNT %0d, expected %0d", value, final_words[2]));
      ahb_read(REG_STATUS, value);
@@ -393,7 +393,7 @@
      end else begin
        note($sformatf("final RATIO %0d and FRAME_COUNT %0d", final_words[0], final_words[2]));
      end
-@@ -1187,9 +1451,11 @@
+@@ -1190,9 +1454,11 @@
      int whole_case;
      load_case("workload");
      set_full_rate();
@@ -405,10 +405,10 @@
      if (site_count <= SUSTAINED_SITE) begin
        fail($sformatf("case workload has %0d sites, none after band 4", site_count));
        return;
-@@ -1211,20 +1477,28 @@
-   task automatic run_stalls();
+@@ -1230,20 +1496,28 @@
      load_case("stalls");
      set_stalls();
+     hold_input_in_first_band();
 +    clear_stop = 5;
      start_case(30, 1'b0);
      hold_output_until_input_waits();
@@ -435,7 +435,7 @@
    endtask
  
    // Disables frame starts, resets the core alone, then plays the case afresh.
-@@ -1263,6 +1537,7 @@
+@@ -1282,6 +1556,7 @@
      int target;
      int tries;
      int failures_before;
@@ -443,7 +443,7 @@
      load_case("resets");
      set_full_rate();
  
-@@ -1285,6 +1560,8 @@
+@@ -1304,6 +1579,8 @@
      ahb_lock();
      write_register(REG_CTRL, register_image[REG_CTRL / 4] & ~32'h1);
      repeat (20) @(ahb_edge);
@@ -452,7 +452,7 @@
      wait (out_count > 0 || pix_taken >= word_count - 64);
  
      // reset with bursts outstanding and a pixel word in transfer
-@@ -1312,6 +1589,18 @@
+@@ -1331,6 +1608,18 @@
      if (failures == failures_before) begin
        note("pix_ready, bay_valid low and no new read address from the synchronized core reset to its release");
      end
@@ -471,7 +471,7 @@
      ahb_unlock();
  
      // fresh case, its first word offered from the first cycle after the reset
-@@ -1321,11 +1610,21 @@
+@@ -1340,11 +1629,21 @@
      end else begin
        note("first word offered from the core reset on and not taken until CTRL.ENABLE is written 1");
      end
@@ -493,7 +493,7 @@
    endtask
  
    // Band-start latency
-@@ -1359,8 +1658,10 @@
+@@ -1378,8 +1677,10 @@
        pulse_resets(1'b1, 1'b0, 1'b0);
        pix_start_cycle = cycle + longint'(START_DELAY + k);
        ahb_unlock();
@@ -504,7 +504,7 @@
  
        // The phase is the bench's only if the first word was offered on time.
        if (first_in_cycle != pix_start_cycle + 1) begin
-@@ -1394,6 +1695,166 @@
+@@ -1413,6 +1714,166 @@
      end
    endtask
  
@@ -671,7 +671,7 @@
    task automatic run_axi_reset();
      int target;
      int tries;
-@@ -1442,12 +1903,14 @@
+@@ -1461,12 +1922,14 @@
      end
      check_final(STATUS_READ_ERROR);
      fallback_allowed = 1'b0;
@@ -686,7 +686,7 @@
      logic [31:0] value;
      load_case("resets");
      set_full_rate();
-@@ -1457,6 +1920,13 @@
+@@ -1476,6 +1939,13 @@
      wait (pix_taken >= target);
      ahb_lock();
  
@@ -700,7 +700,7 @@
      // reset during register reads, with HREADYOUT high
      for (int i = 0; i < MAX_SEQUENCE; i++) ahb_set(i, 1'b0, 12'(4 * (i % REGISTERS)), 32'h0);
      fork
-@@ -1468,10 +1938,12 @@
+@@ -1487,10 +1957,12 @@
          if (!ahb_hreadyout) fail("HREADYOUT low when the AHB reset was asserted");
          $display("AHB reset at cycle %0d: %0d sites out", cycle, out_count);
          pulse_resets(1'b0, 1'b0, 1'b1);
@@ -713,7 +713,7 @@
  
      // registers back to their reset values, then restored
      expect_register(REG_CTRL, RESET_VALUE[1], "after the AHB reset");
-@@ -1479,13 +1951,16 @@
+@@ -1498,13 +1970,16 @@
      expect_register(REG_RATIO_INIT, RESET_VALUE[3], "after the AHB reset");
      ahb_read(REG_ID, value);
      if (value != RESET_VALUE[0]) fail($sformatf("ID reads %08h after the AHB reset", value));
@@ -731,7 +731,7 @@
      replay_after_core_reset("after AHB reset and core reset");
    endtask
  
-@@ -1795,9 +2270,9 @@
+@@ -1814,9 +2289,9 @@
      note("unaligned PREV_BASE and PREV_STRIDE read back with bits 8:0 zero");
  
      // STATUS cannot be set by software, irq follows STATUS & IRQ_ENABLE
@@ -743,7 +743,7 @@
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with STATUS zero");
      ahb_write(REG_IRQ_ENABLE, 32'h0);
-@@ -1845,37 +2320,53 @@
+@@ -1864,37 +2339,53 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
@@ -806,7 +806,7 @@
      check_vectors();
    endtask
  
-@@ -1883,9 +2374,11 @@
+@@ -1902,9 +2393,11 @@
      load_case("errors");
      set_full_rate();
      axi_latency_max = 20;
@@ -818,7 +818,7 @@
      note($sformatf("%0d bursts served, %0d of them with SLVERR on their first beat", bursts_accepted, error_bursts));
    endtask
  
-@@ -1896,6 +2389,7 @@
+@@ -1915,6 +2408,7 @@
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
