@@ -425,7 +425,7 @@
      replay_after_core_reset("after AHB reset and core reset");
    endtask
  
-@@ -1719,9 +1943,9 @@
+@@ -2017,9 +2241,9 @@
      note("unaligned PREV_BASE and PREV_STRIDE read back with bits 8:0 zero");
  
      // STATUS cannot be set by software, irq follows STATUS & IRQ_ENABLE
@@ -437,7 +437,7 @@
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with STATUS zero");
      ahb_write(REG_IRQ_ENABLE, 32'h0);
-@@ -1769,28 +1993,42 @@
+@@ -2067,28 +2291,42 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
@@ -486,10 +486,10 @@
 +    expect_register(REG_STATUS, 32'h0, "after an AHB reset");
 +    register_image[REG_IRQ_ENABLE / 4] = 32'h0;
 +    note("IRQ_ENABLE with FRAME_START enabled reads zero after an AHB reset");
-     ahb_unlock();
-   endtask
- 
-@@ -1820,6 +2058,7 @@
+     access_after_waited_idle();
+     vectors_read_twice();
+     sequential_burst();
+@@ -2124,6 +2362,7 @@
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
