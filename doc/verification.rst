@@ -307,6 +307,72 @@ until the interface fixes the order, for example no new burst until the
 beats owed at the release have been taken, and the bench then checks it.
 A proof cannot stand in, since the ports differ.
 
+Crossings and register file
+---------------------------
+
+The draws at seeds 2 to 6 left survivors in the clock crossings, the
+register file and the macro wrappers. Most of them change the ports only in
+a situation that no run reached, so we added a check for each in
+``resets`` or ``registers``:
+
+==========================================  ============================================  ==============================
+mutant                                      check                                         result
+==========================================  ============================================  ==============================
+``rmsc_cdc_vector``: ``quiet`` stuck at 1,  VECTOR reads at each of the first seven       caught, ``resets`` fails
+or the quiet count stepping from 0 to 5     ``hclk`` edges after ``core_rst_n`` rises
+                                            end in ERROR, one at the twelfth is served
+``rmsc_cdc_status``: ``quiet`` inverted,    FRAME_COUNT keeps its value in reads at the   caught, ``registers`` fails
+or the quiet time cut to 7 cycles           first eight ``hclk`` edges after
+                                            ``core_rst_n`` rises, then reads 0
+``rmsc_ahb_regs``: HREADY inverted in the   a write held in the AHB reset after a         caught, ``registers`` fails
+size capture of the address phase           waited transfer to the other slave, in
+                                            whose wait state the master shows an IDLE
+                                            of byte size
+``rmsc_ahb_regs``: SEQ not decoded          an incrementing burst, NONSEQ then SEQ, of    caught, ``registers`` fails
+                                            four writes and four reads
+``rmsc_sram_256x32``: write enable stuck    16 vectors read a second time                 caught, ``registers`` fails
+at 1 in the vector memory
+``rmsc_cdc_config``: BANDS_M1 bit 3 stuck   the first nine bands of case ``registers``    caught, ``registers`` fails
+at 0 in the transfer register               as a frame of nine bands: one frame,
+                                            FRAME_DONE and no TAG_ERROR
+``rmsc_cdc_status``: bit 2 of the frame     band 0 of case ``registers`` as three         caught, ``registers`` fails
+count stuck at 0                            frames of one band, FRAME_COUNT 5
+==========================================  ============================================  ==============================
+
+The quiet times are the specification's. The core side of the vector
+crossing shows itself in reset for 15 cycles after the release, which
+``hclk`` sees two edges later, so a read at the seventh edge ends in ERROR
+at every clock phase. A read at the eighth edge ends in ERROR only at some
+phases and is not checked. The status crossing loads no bundle for 15
+core cycles after the reset, and the bundle then needs two ``hclk`` edges
+in the synchronizer and one to be captured, so FRAME_COUNT cannot change
+before the ninth edge. The cut quiet times change it at the sixth to
+eighth edge.
+
+Three kinds of survivor stand:
+
+- The retry in ``rmsc_cdc_vector`` (``core_state_reg[0]`` inverted in the
+  hold of CORE_REQUEST) sends a vector read that meets a vector write back
+  to CORE_IDLE, and it is issued again two cycles later. The word is the
+  same and the read only takes two core cycles longer, which the interface
+  allows (*Transfers*, a vector read takes about 10 ``hclk`` cycles).
+- ``rmsc_ahb_regs``: ``~ahb_hready`` stuck at 1 in ``deferred_next``
+  differs only while HREADY is high in the data phase of a transfer that
+  the engine holds in reset. A compliant bus drives HREADY from the
+  engine's own HREADYOUT then, which is low, so it needs a transfer issued
+  while ``hresetn`` is low, where an AHB-Lite master issues IDLE (see
+  *What is not checked*).
+- ``rmsc_sram_256x64``: the read flag of the output register stuck at 1, or
+  set by writes too, in a stripe or tile macro wrapper. It changes the
+  output register only in cycles that no reader samples. A read in cycle
+  t loads the register at the end of cycle t+1 from the macro's output,
+  which then holds the read word in either case, and the window's edge
+  stage and the infill take the word at the end of cycle t+2. The next
+  access reaches the register one edge after that. So no output changes.
+  A proof like the one for the read-back margin could show it, with the
+  wrapper's output compared only in the cycles where the window or the
+  infill samples it.
+
 Release 1.3 bench
 =================
 
