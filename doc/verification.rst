@@ -349,13 +349,19 @@ in the synchronizer and one to be captured, so FRAME_COUNT cannot change
 before the ninth edge. The cut quiet times change it at the sixth to
 eighth edge.
 
-Three kinds of survivor stand:
+Four kinds of survivor stand:
 
 - The retry in ``rmsc_cdc_vector`` (``core_state_reg[0]`` inverted in the
   hold of CORE_REQUEST) sends a vector read that meets a vector write back
   to CORE_IDLE, and it is issued again two cycles later. The word is the
   same and the read only takes two core cycles longer, which the interface
   allows (*Transfers*, a vector read takes about 10 ``hclk`` cycles).
+- The reset state of ``rmsc_cdc_vector``'s core side as CORE_REQUEST
+  (bit 0 inverted) reads the vector memory during a core reset and, if a
+  request is still up after the release, completes it before the quiet
+  time ends. By then ``hclk`` has already ended that read in ERROR, so the
+  late acknowledge only delays the next read until it falls, which the
+  interface allows (*Transfers*).
 - ``rmsc_ahb_regs``: ``~ahb_hready`` stuck at 1 in ``deferred_next``
   differs only while HREADY is high in the data phase of a transfer that
   the engine holds in reset. A compliant bus drives HREADY from the
