@@ -731,7 +731,7 @@
      replay_after_core_reset("after AHB reset and core reset");
    endtask
  
-@@ -1814,9 +2289,9 @@
+@@ -2112,9 +2587,9 @@
      note("unaligned PREV_BASE and PREV_STRIDE read back with bits 8:0 zero");
  
      // STATUS cannot be set by software, irq follows STATUS & IRQ_ENABLE
@@ -743,7 +743,7 @@
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with STATUS zero");
      ahb_write(REG_IRQ_ENABLE, 32'h0);
-@@ -1864,37 +2339,53 @@
+@@ -2162,28 +2637,42 @@
      ahb_write(REG_IRQ_ENABLE, 32'h0);
      repeat (4) @(ahb_edge);
      if (irq !== 1'b0) fail("irq high with IRQ_ENABLE zero");
@@ -792,9 +792,10 @@
 +    expect_register(REG_STATUS, 32'h0, "after an AHB reset");
 +    register_image[REG_IRQ_ENABLE / 4] = 32'h0;
 +    note("IRQ_ENABLE with FRAME_START enabled reads zero after an AHB reset");
-     ahb_unlock();
-   endtask
- 
+     access_after_waited_idle();
+     vectors_read_twice();
+     sequential_burst();
+@@ -2196,9 +2685,11 @@
    task automatic run_limits();
      load_case("limits");
      set_full_rate();
@@ -806,7 +807,7 @@
      check_vectors();
    endtask
  
-@@ -1902,9 +2393,11 @@
+@@ -2206,9 +2697,11 @@
      load_case("errors");
      set_full_rate();
      axi_latency_max = 20;
@@ -818,7 +819,7 @@
      note($sformatf("%0d bursts served, %0d of them with SLVERR on their first beat", bursts_accepted, error_bursts));
    endtask
  
-@@ -1915,6 +2408,7 @@
+@@ -2219,6 +2712,7 @@
      seed = 1;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
