@@ -15,12 +15,20 @@ verdict() {
 trap 'verdict FAIL' ERR
 
 # Each mutant has a patch of one RTL file and a bound check that compares
-# the mutated expression with the RTL's. A module whose check needs
-# invariants of its own keeps them in MODULE_invariants.sv.
+# the mutated expression with the RTL's. A module whose checks need
+# invariants keeps them in MODULE_invariants.sv, and a check may add
+# invariants of its own that only its mutant needs.
 patch=tests/equiv/$name.patch
 check=tests/equiv/$name.sv
 file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
-module=$(basename "$file" .sv)
+
+# The proof runs on the module that the check is bound into. That is
+# usually the patched module, but it may be a parent of it, when the
+# mutant's module needs limits on its inputs that only the parent gives.
+module=$(sed -n 's/^bind \([a-z0-9_]*\) .*/\1/p' "$check" | head -n 1)
+if [ -z "$module" ]; then
+  module=$(basename "$file" .sv)
+fi
 for f in "$check" "tests/equiv/${module}_miter.sv"; do
   if [ ! -f "$f" ]; then
     echo "missing $f"
@@ -47,7 +55,7 @@ for copy in gold mutant; do
     if [ -f "tests/equiv/${module}_invariants.sv" ]; then
       extra="tests/equiv/${module}_invariants.sv $extra"
     fi
-    kept="select -assert-count 1 t:\$check c:u_mutant_check.* %i"
+    kept="select -assert-min 1 t:\$check c:u_mutant_check.* %i"
   fi
   rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
   TMPDIR=/tmp yosys -q -l "$out/$copy.log" -p "
