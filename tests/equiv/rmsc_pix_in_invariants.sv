@@ -2,7 +2,9 @@
 // Each count is tied to the pop position: the odd words popped so far, the
 // oldest of them still in the site pipeline or the write queue, and the
 // short odd words whose long word the tracker has used. Together they bound
-// the read-back margin to 0 to 64 words, so it never reaches 512.
+// the read-back margin to 0 to 64 words, so it never reaches 512. The band
+// flags of the skid buffer and the first stages are tied to the same
+// position, so no two frame first words are popped in a row.
 module rmsc_pix_in_invariants (
   input logic [6:0]   pop_word,
   input logic         pop_short,
@@ -40,7 +42,20 @@ module rmsc_pix_in_invariants (
   input logic [9:0]   stage_a_band,
   input logic [9:0]   stage_b_band,
   input logic [9:0]   stage_c_band,
-  input logic [9:0]   stage_d_band
+  input logic [9:0]   stage_d_band,
+  input logic         pin_ready,
+  input logic         pix_ready,
+  input logic [6:0]   take_word,
+  input logic         take_short,
+  input logic [1:0]   take_row,
+  input logic [2:0]   skid_count,
+  input logic [1:0]   skid_read_pointer,
+  input logic [1:0]   skid_write_pointer,
+  input logic [111:0] skid_entry,
+  input logic         stage_a_band_first,
+  input logic         stage_a_frame_first,
+  input logic         stage_a_load,
+  input logic         stage_b_load
 );
 
   // Long and short macro words among the first m odd words of the stream.
@@ -137,6 +152,34 @@ module rmsc_pix_in_invariants (
                     && !(odd_b && stage_b_short != index_b[6])
                     && !(odd_a && stage_a_short != index_a[6]);
 
+  // Band flags of the skid buffer and stages A and B
+  // A band's first word is at band position 0, and a frame's first word is
+  // a band's first word.
+  logic [9:0] band_position;
+  logic [9:0] take_position;
+  logic [9:0] band_position_a;
+  logic [9:0] band_position_b;
+  logic [3:0] skid_bad;
+
+  assign band_position   = {pop_row, pop_short, pop_word};
+  assign take_position   = {take_row, take_short, take_word};
+  assign band_position_a = {stage_a_row, stage_a_short, stage_a_word};
+  assign band_position_b = {stage_b_row, stage_b_short, stage_b_word};
+
+  for (genvar k = 0; k < 4; k++) begin : skid_offset
+    logic [1:0]  slot;
+    logic [27:0] entry;
+    logic        band_first;
+    logic        frame_first;
+
+    assign slot        = skid_read_pointer + 2'(k);
+    assign entry       = skid_entry[28 * slot +: 28];
+    assign band_first  = entry[3];
+    assign frame_first = entry[1];
+    assign skid_bad[k] = (3'(k) < skid_count)
+                      && ((band_first != (band_position + 10'(k) == 10'd0)) || (frame_first && !band_first));
+  end
+
   // Invariants
   // The sums are one bit wider than their terms, so that a wrapped sum
   // cannot hide an overflow from the induction.
@@ -152,6 +195,14 @@ module rmsc_pix_in_invariants (
     prefetch_size: assert ({1'b0, prefetch_count} + {4'd0, readback_valid} + {4'd0, readback_return_1}
                            + {4'd0, readback_return_2} <= 5'd8);
     margin_non_negative: assert (!engine_margin[9]);
+    skid_size: assert ({1'b0, skid_count} + {3'd0, pin_ready} + {3'd0, pix_ready} <= 4'd4
+                       && skid_write_pointer == skid_read_pointer + skid_count[1:0]);
+    take_ahead: assert (take_position == band_position + {7'd0, skid_count});
+    skid_flags: assert (skid_bad == 4'd0);
+    stage_a_flags: assert (!stage_a_valid || (stage_a_band_first == (band_position_a == 10'd0)
+                                              && (!stage_a_frame_first || stage_a_band_first)));
+    stage_a_load_first: assert (!stage_a_load || stage_a_frame_first);
+    stage_b_load_first: assert (!(stage_b_valid && stage_b_load) || band_position_b == 10'd0);
   end
 
 endmodule
