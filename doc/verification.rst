@@ -280,14 +280,14 @@ job        what it shows
            the first edge, has the same value on every output for 12 cycles
            (bounded, Yices), which finds a mutant that changes the ports
            early
-``proof``  by k-induction (8 solver steps, 4 cycles), nine invariants of the
+``proof``  by k-induction (8 solver steps, 4 cycles), the invariants of the
            RTL hold in every reachable state, and with them the mutated issue
            expression equals the RTL's (``tests/equiv/engine_margin.sv``)
 =========  =====================================================================
 
-The invariants are in ``tests/equiv/rmsc_pix_in_invariants.sv``. They tie the
-write count, the read-back count, the write queue and the site pipeline to
-the pop position. Since the mutated expression equals the RTL's in every
+The invariants are in ``tests/equiv/rmsc_pix_in_invariants.sv``. Nine of them
+tie the write count, the read-back count, the write queue and the site
+pipeline to the pop position. Since the mutated expression equals the RTL's in every
 reachable state, the mutant takes the RTL's next state in every cycle and its
 outputs are the RTL's. The rest of the engine then sees the same inputs, so
 the ports of ``rmsc`` are the same as well. The proof models the clock gate
@@ -295,7 +295,7 @@ cell as a flop on the falling edge, which loads the same enable as its latch
 because the proof's inputs change only at a rising edge, as they do behind
 the block's input registers. ``scan_en`` is held low, as in functional use.
 The pixel input has no sum wider than 16 bits, so Yices is safe here. The
-script takes about 90 s and ends with ``EQUIV PASS engine_margin`` or
+script takes about 75 s and ends with ``EQUIV PASS engine_margin`` or
 ``EQUIV FAIL engine_margin``, and a job that is undecided or runs past its
 time limit is a failure. It fails on a mutant that changes the ports:
 ``bash tests/equiv/run.sh engine_empty`` drops the empty-margin test instead,
@@ -324,14 +324,9 @@ Pixel input at other seeds
 --------------------------
 
 The draws at seeds 2 to 6 left eleven survivors in the pixel input and
-the modules inside it. Seven now fail a run, and four change no output.
-Datapath survivors of seeds 3 to 6
-----------------------------------
-
-The draws with ``--seed`` 3 to 6 left seven survivors in the window, the
-matchers, best select and the infill. Three now fail a run, one is proved
-equivalent, two change no output and one changes only a vector written
-inside a core reset:
+the modules inside it. Seven now fail a run, two are proved equivalent,
+one changes outputs of the pixel input only while they are not valid,
+and one has no proof yet:
 
 =============================================  ======================================  ==============================
 mutant                                         covered by                              result
@@ -353,15 +348,16 @@ stuck at 1 in ``frame_hold``                                                    
 ``rmsc_pix_in``: the ``take_last_band_now``    the dark frame of case ``limits``       caught, FRAME_COUNT 2 and no
 term ``live_config.bands_m1 == 6'd0`` stuck                                            frame end at site 7167
 at 0
-``rmsc_icg`` in ``u_stage_a_gate``: SE stuck   none                                    no output changes
-at 1
-``rmsc_pix_in``: ``gate_margin[10]`` stuck     none                                    no output changes
+``rmsc_icg`` in ``u_stage_a_gate``: SE stuck   none, proof ``stage_a_gate`` fails      survives, changes descriptors
+at 1                                                                                   and fetches while not valid
+``rmsc_pix_in``: ``gate_margin[10]`` stuck     none, proof ``gate_margin`` fails       survives, no proof yet
 at 0 in ``gate_open``
-``rmsc_ratio_trk``: bit 5 of ``12'hfff``       none                                    no output changes
-inverted in ``normalized``
-``rmsc_ratio_trk``: ``load`` inverted as the   none                                    no output changes
-condition of ``load_stage_value``
-=============================================  ======================================  =======================
+``rmsc_ratio_trk``: bit 5 of ``12'hfff``       equivalence proof ``ratio_saturation``  proved equivalent,
+inverted in ``normalized``                     (``make ci-equiv``)                     ``EQUIV PASS ratio_saturation``
+``rmsc_ratio_trk``: ``load`` inverted as the   equivalence proof ``load_stage``        proved equivalent,
+condition of ``load_stage_value``              (``make ci-equiv``)                     ``EQUIV PASS load_stage``
+=============================================  ======================================  ==============================
+
 We applied each mutant by hand to a copy of the RTL and ran all twelve
 runs. The bench passed each of them before these checks were added, and
 after them the runs named above fail, with the RTL's assertions switched
@@ -390,42 +386,108 @@ every word, so the last band ends two rows early and the frame end is not
 found. The four-cycle pause before the last word makes the hold that is
 stuck at 1 refuse the last word as well.
 
-The stage A clock gate, always on, loads the stage A registers in cycles
-without a pop. Each reader of those registers is enabled by
-``stage_a_valid`` or one cycle after it (stage B, the descriptor slots, the
-address sums and ``fetch_parity``), and it then sees the value of the last
-pop, which both designs hold. The outputs are the same in every cycle. A
-miter of ``rmsc_pix_in`` with that invariant would prove it, like the
-read-back margin proof, but it was not written.
+The stage A clock gate, always open, loads the stage A registers in
+cycles without a pop. The readers on their own enables take them only
+with ``stage_a_valid`` or one cycle after it (stage B, the descriptor
+slots, the address sums and ``fetch_parity``). A core reset, however,
+forces every gate open, and the descriptor slots, the address sums and
+the fetch slots then load from stage A whatever it holds. After a cycle
+without a pop the mutant's stage A holds the skid head rather than the
+last pop, so a second reset copies other flags into the descriptor
+slots. ``bash tests/equiv/run.sh stage_a_gate`` keeps the mutant's
+registers beside the RTL's, and its ``ports`` job finds ``band_info``
+apart at solver step 7, in a second reset, with
+``band_info_valid`` low. It ends in ``EQUIV FAIL stage_a_gate``, so the
+mutant changes an output of the pixel input and no proof of it can pass.
+
+We still expect the ports of ``rmsc`` to be unchanged. The window takes
+``band_info`` only with ``band_info_ready``, which needs
+``band_info_valid``, and the read master takes ``fetch`` only with
+``fetch_valid``. Its ``fetch_ready`` depends on the fetch parity, but
+the pixel input uses it only with ``fetch_valid``. After the reset the
+first band is a frame's first band, so the address sums are loaded again
+before they are used. A proof of this needs a miter that compares
+``band_info`` and ``fetch`` only while they are valid, together with a
+check of those two readers, and we have not written it.
 
 The margin bit mutant differs from the RTL only when the write gate margin
 is exactly 1,024 columns, which needs the leading edge 14 bands ahead of the
 band being popped. The window reads only written columns, so the leading
 edge is about two bands ahead of the gate band at most, and the margin
-stays far below 1,024. A proof needs the window and the pixel input
-together, and was not written.
+stays far below 1,024. In ``rmsc_pix_in`` alone ``read_column`` is a free
+input, so the mutant does change the pop there, and ``bash
+tests/equiv/run.sh gate_margin`` ends in ``EQUIV FAIL gate_margin`` with
+the outputs apart at solver step 13. A proof needs three parts.
+The window must keep ``read_column`` at or behind ``written_column``, with
+``written_column`` rising by at most one a cycle. The pixel input's miter
+must take that as an assumption on its inputs, which ``run.sh`` cannot
+express yet. An invariant must tie ``written_column`` to the pop position,
+as ``long_position`` does for the long words. We have not written it.
 
 The tracker's saturation of the normalized log is dead logic. The short
-log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
-so their sum never reaches 4,096 and the inverted constant is never
-selected. A bounded proof of ``rmsc_ratio_trk`` with its short log below
-3,072 would show it, and was not written.
+log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most
+1,024, so their sum never reaches 4,096 and the inverted constant is
+never selected. The bound on the short log comes from the encoder in the
+pixel input, so the check ``tests/equiv/ratio_saturation.sv`` is bound
+into ``rmsc_pix_in`` and reaches the tracker through ``u_tracker``.
+``run.sh`` now runs each proof on the module that its check is bound
+into, which may contain the patched module. Four ranges close the
+induction. The short log in stage B and in the tracker is at most 0xBFF,
+and the ratio and its load value are at most 1,024, since both loads are
+clamped. The script takes about 70 s and ends with ``EQUIV PASS
+ratio_saturation``. Its bad input, ``ratio_saturation_bad``, selects the
+saturation by bit 11 of the sum, which short sites reach, and the
+``proof`` job fails the induction on ``mutant_agrees`` (``EQUIV FAIL
+ratio_saturation_bad``).
 
 The inverted load condition loads ``load_stage_value`` in every cycle but
 the load, so the ratio takes the initial ratio of the cycle before the
-load. That is the same value, since the active settings switch at the
-frame's first pop, two cycles before the load, and cannot switch again
-for at least a band. A proof would tie the load to that pop through the
-site pipeline.
-=======
+load. The active settings switch with the pop of the frame's first word,
+two cycles before the load. The check ``tests/equiv/load_stage.sv``
+keeps the mutant's register beside the RTL's and proves that at the load
+it already holds the clamped load value, so the two agree in the next
+cycle, the only one in which the ratio reads them. For that the induction
+needs to know that the pop after a frame's first word is not another
+one, and ``rmsc_pix_in_invariants.sv`` gained six invariants for it:
+
+======================  ===================================================
+invariant               what it states
+======================  ===================================================
+``skid_size``           the skid count plus both ready registers is at most
+                        4, and the pointers differ by the count
+``take_ahead``          the take position in the band leads the pop
+                        position by the skid count
+``skid_flags``          each skid entry's band first flag marks band
+                        position 0, and its frame first flag implies it
+``stage_a_flags``       the same for stage A while it is valid
+``stage_a_load_first``  a load in stage A is a frame's first word
+``stage_b_load_first``  a load in stage B is at band position 0
+======================  ===================================================
+
+The script takes about 75 s and ends with ``EQUIV PASS load_stage``. Its
+bad input, ``load_stage_bad``, loads the register with ``load_stage``,
+one cycle late, and the ``ports`` job finds the ratio output apart at
+solver step 17 (``EQUIV FAIL load_stage_bad``).
+
+Datapath survivors of seeds 3 to 6
+----------------------------------
+
+The draws with ``--seed`` 3 to 6 left seven survivors in the window, the
+matchers, best select and the infill. Three now fail a run, one is proved
+equivalent, two change no output and one changes only a vector written
+inside a core reset:
+
+=============================================  ======================================  ==============================
+mutant                                         covered by                              result
+=============================================  ======================================  ==============================
 ``rmsc_window``: ``match_block[5]`` stuck at   the input held after column 32 of       caught, both ``stalls`` runs
 1 in ``lookahead_insert`` (seed 6)             band 0 in ``stalls``                    mismatch
 ``rmsc_window``: ``!shift`` stuck at 0 in      the same hold                           caught, both ``stalls`` runs
 ``waiting`` (seed 6)                                                                   end in the watchdog
 ``rmsc_best``: offset bit 6 of the last        the tie band of case ``registers``      caught, eight vectors differ
 matcher stuck at 1 in the compare (seed 6)                                             in ``registers``
-``rmsc_window``: ``read_counted`` inverted     equivalence proof, ``bash               proved equivalent,
-after its load select (seed 4)                 tests/equiv/run.sh read_counted``       ``EQUIV PASS read_counted``
+``rmsc_window``: ``read_counted`` inverted     equivalence proof ``read_counted``      proved equivalent,
+after its load select (seed 4)                 (``make ci-equiv``)                     ``EQUIV PASS read_counted``
 ``rmsc_infill``: ``u_quad_gate`` not forced    no output changes (below)               survives, no proof yet
 on in reset (seed 3)
 ``rmsc_matcher``: ``u_best_gate`` of matcher   no output changes (below)               survives, no proof yet

@@ -248,8 +248,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model's tests, `signoff run signoff/rmsc.toml --only
 lock,design,bench,coverage,mutants`, the same for release 1.3 on the
 patched sources with the patched model's tests (`make ci-eco`), the
-equivalence proofs of the read-back margin and count flag mutants, the flow
-from synthesis through global placement and scan stitching with the
+equivalence proofs of the read-back margin, count flag, tracker
+saturation and ratio load mutants, the flow from synthesis through global placement and scan stitching with the
 floorplan check and the spare plan's fault test, `signoff run --early` on the stitched
 database, and the four-state reset simulation. It passed on
 a fresh clone of commit fc082d5 with an empty HOME in 19 minutes.
