@@ -711,6 +711,13 @@ its own build folder (``build/rmsc-eco``). It takes these steps.
    the ``hclk`` chain, and the scan shift simulation runs through them.
 5. It routes only the nets that it touched, on M1 to M5.
 
+Release 1.3's layout is kept in a second committed digest
+(``eco/release_1.3.digest``), of every cell as above and of every net's
+wires and vias, the supply nets included. Once the ECO's final database is
+built, make compares it with that digest and stops before the ECO's
+sign-off on any difference, so a later build can only sign off the layout
+that was released.
+
 All the new logic lies in the south-west corner, where the status
 crossing, the register file and the pixel input's frame-start term meet,
 and its longest net runs about 35 um from the register file down to read

@@ -9,7 +9,7 @@ ECO_SOURCES := $(RTL) tb/rmsc_tb.sv model/rmsc_model.py model/test_model.py doc/
 	$(wildcard tests/cases/*/*) eco/apply.sh eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
 ECO_STAGE := flow/eco_metal.tcl flow/eco_digest.tcl eco/release_1.2.digest eco/access_nets.txt flow/settings.tcl
 
-.PHONY: eco-sources eco-synth eco-layout eco-start-check eco-digest signoff-eco eco-picture
+.PHONY: eco-sources eco-synth eco-layout eco-start-check eco-digest eco-final-check eco-final-digest signoff-eco eco-picture
 
 $(ECO)/%.sum: FORCE
 	@mkdir -p $(ECO)
@@ -75,10 +75,36 @@ ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO) -o $(ECO)/5_3_eco.odb
 $(ECO)/6_final.odb $(ECO)/6_final.gds: $(ECO)/5_3_eco.odb
 	$(ECO_MAKE) $(ECO)/6_final.odb $(ECO)/6_final.gds
 
+# Final layout check
+# The ECO's final database must give release 1.3's committed digest of every
+# cell and of every net's wires and vias. The ECO's sign-off waits for it, so
+# a layout that is not the released one fails before it is signed off.
+ECO_FINAL_CHECK := flow/eco_final_check.tcl flow/eco_digest.tcl eco/release_1.3.digest $(COMMON)
+
+define eco_final_check
+	@echo "stage eco_final_check"
+	@BUILD=$(ECO) ECO_DIGEST=eco/release_1.3.digest $(OPENROAD) flow/eco_final_check.tcl > $(ECO)/eco_final_check.log 2>&1 \
+		|| (grep -e '^eco_final' -e '^Error' $(ECO)/eco_final_check.log; exit 1)
+	@grep '^eco_final' $(ECO)/eco_final_check.log
+endef
+
+$(ECO)/final_digest.txt: $(ECO)/6_final.odb $(ECO_FINAL_CHECK)
+	$(eco_final_check)
+	@grep '^eco_final' $(ECO)/eco_final_check.log > $@
+
+# The final check alone, for its fault test. It reads the ECO's final
+# database as it stands and rebuilds nothing.
+eco-final-check:
+	$(eco_final_check)
+
+# The committed digest of release 1.3, written from the ECO's final database
+eco-final-digest:
+	BUILD=$(ECO) ECO_WRITE_DIGEST=eco/release_1.3.digest $(OPENROAD) flow/eco_final_check.tcl
+
 # Sign-off of the ECO
 # The command and the project's own checks all run on the ECO's build, and
 # the target fails if any of them failed.
-signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.odb $(ECO)/6_final.gds
+signoff-eco: $(ECO)/1_synth.v $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/final_digest.txt
 	@status=0; \
 	$(ECO_MAKE) timing views tracker picture || status=1; \
 	$(MAKE) --no-print-directory eco-picture || status=1; \

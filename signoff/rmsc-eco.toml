@@ -58,3 +58,11 @@ patch = "tests/faults/eco_start_digest.patch"
 command = "make --no-print-directory eco-start-check"
 says = "differs from release 1.2"
 needs = ["build/rmsc/6_final.odb"]
+
+# The final layout check, seen to fail on a wrong digest
+[[fault]]
+name = "eco_final_digest"
+patch = "tests/faults/eco_final_digest.patch"
+command = "make --no-print-directory eco-final-check"
+says = "differs from release 1.3"
+needs = ["build/rmsc-eco/6_final.odb"]

@@ -148,7 +148,10 @@ hand onto 28 spare cells in four groups, joins the five spare flops to
 clock leaves and scan chains, and routes only the touched nets on M2 to M5.
 `signoff/rmsc-eco.toml` signs it off with the same locked limits and goals,
 the frozen items of release 1.2 and goals of no cell added, removed, moved
-or resized. `make signoff` builds and signs off both.
+or resized. `make signoff` builds and signs off both. Before the ECO's
+sign-off starts, make compares its final database with release 1.3's
+committed digest `eco/release_1.3.digest`, which covers every cell and every
+net's wires and vias, the supply nets included, and stops on any difference.
 
 Release 1.3 is commit fc082d5, and run 25 is its release run (160 minutes
 for both). Its figures, from the sign-off command on run 25, are these
@@ -268,6 +271,7 @@ a fresh clone of commit fc082d5 with an empty HOME in 19 minutes.
 | `make eco-sources eco-synth` | the release 1.3 sources in `build/rmsc-eco/src`, and their synthesis with the frozen settings |
 | `make eco-layout` | the ECO stage on release 1.2's final database, after its digest check |
 | `make eco-start-check`, `make eco-digest` | the digest check alone, and the committed digest written again from release 1.2's database |
+| `make eco-final-check`, `make eco-final-digest` | the ECO's final database against release 1.3's digest of cells, wires and vias, and that digest written again from it |
 | `make signoff-base`, `make signoff-eco` | sign-off of release 1.2's layout, and of the ECO with its final database, views, pictures, masks by layer and the project's checks |
 | `make signoff` | both sign-offs, one after the other; `SIGNOFF_FLAGS=--release` for a release |
 
