@@ -20,7 +20,7 @@ $(BUILD)/4_5_cts.odb: $(BUILD)/cts.sum
 # Routing
 $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraints/func.sdc $(BACKEND)
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/fill.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_changes.tcl flow/eco_route.tcl flow/fill.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_changes.tcl flow/eco_route.tcl flow/route_checks.tcl flow/fill.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND)
 
 route: $(BUILD)/5_route.odb
 

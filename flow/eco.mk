@@ -7,7 +7,7 @@ ECO := build/rmsc-eco
 ifneq ($(abspath $(BUILD)),$(abspath $(ECO)))
 ECO_SOURCES := $(RTL) tb/rmsc_tb.sv model/rmsc_model.py model/test_model.py doc/spec.rst design.json \
 	$(wildcard tests/cases/*/*) eco/apply.sh eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch
-ECO_STAGE := flow/eco_metal.tcl flow/eco_digest.tcl eco/release_1.2.digest eco/access_nets.txt flow/settings.tcl
+ECO_STAGE := flow/eco_metal.tcl flow/eco_digest.tcl flow/route_checks.tcl eco/release_1.2.digest eco/access_nets.txt $(COMMON)
 
 .PHONY: eco-sources eco-synth eco-layout eco-start-check eco-digest eco-final-check eco-final-digest signoff-eco eco-picture
 

@@ -1,20 +1,16 @@
 # Metal-only functional ECO of release 1.3 on release 1.2's routed database
 
-set corners {slow fast}
+# Kit views and release 1.2's final database
+# open.tcl reads the design from the folder that BUILD names, so BUILD names
+# the base build while it runs and the ECO's folder again after.
 set input 6_final.odb
-set base $::env(BASE_BUILD)
-set build $::env(BUILD)
-set platform /opt/orfs/flow/platforms/asap7
-set_thread_count $::env(NUM_CORES)
-suppress_message STA 1212
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_db $base/6_final.odb
+set eco_build $::env(BUILD)
+set ::env(BUILD) $::env(BASE_BUILD)
+source flow/open.tcl
+set ::env(BUILD) $eco_build
+set build $eco_build
 source flow/settings.tcl
+source flow/route_checks.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -48,10 +44,12 @@ if {[info exists ::env(ECO_CHECK_ONLY)]} {
 # Incremental global route
 # It starts before the first edit, so that it follows every new net and
 # connection. The ECO's nets get guides on M2 to M5 alone, so that the frozen
-# masks above keep every shape.
+# masks above keep every shape. It ranks no nets by slack, as before the
+# stage read the Liberty views, since no constraints are loaded and the routes
+# of release 1.3 must not move.
 set eco_top M5
 set_routing_layers -signal M2-$eco_top -clock M2-$eco_top
-global_route -start_incremental
+global_route -start_incremental -critical_nets_percentage 0
 
 # Names
 proc inst_of {name} {
@@ -504,7 +502,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+global_route -end_incremental -critical_nets_percentage 0 -congestion_report_file $build/congestion_eco.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 utl::teeStringBegin
@@ -527,27 +525,16 @@ if {$failed} {
   error "eco_metal: detailed route failed: $message"
 }
 
-set markers 0
-set report [open $build/5_3_eco_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
+set markers [marker_count $build/5_3_eco_drc.rpt]
 puts "eco_metal drc_markers $markers"
 
 # Open nets
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    puts "eco_metal open net [$net getName]"
-    incr open_nets
-  }
+set open_nets [nets_without_wires $block]
+foreach name $open_nets {
+  puts "eco_metal open net $name"
 }
-if {$open_nets} {
-  error "eco_metal: $open_nets nets have no wires"
+if {[llength $open_nets]} {
+  error "eco_metal: [llength $open_nets] nets have no wires"
 }
 
 # Record

@@ -5,6 +5,7 @@ set input 5_route.odb
 source flow/open.tcl
 source flow/settings.tcl
 source flow/stage_report.tcl
+source flow/route_checks.tcl
 
 # Timing after the round
 # Extraction drops the router's patches, so it follows the write. A round
@@ -100,14 +101,7 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
-set markers 0
-set report [open $build/5_3_eco_drc.rpt r]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $report
+set markers [marker_count $build/5_3_eco_drc.rpt]
 puts "eco_route drc_markers $markers"
 
 # Fill and supplies
@@ -115,15 +109,9 @@ source flow/fill.tcl
 place_fill eco_route
 
 # Open nets
-set open_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr open_nets
-  }
-}
-if {$open_nets} {
-  error "eco_route: $open_nets nets have no wires"
+set open_nets [nets_without_wires $block]
+if {[llength $open_nets]} {
+  error "eco_route: [llength $open_nets] nets have no wires"
 }
 write_db $build/5_3_eco.odb
 time_round
