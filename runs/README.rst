@@ -301,3 +301,23 @@ that decided something.
      - 0
      - 14,332
      - ``release_run24_run25.rst``
+   * - run 26
+     - ed7e6cd with the FRAME_START patch
+     - ECO stage, final and the new final layout check on a copy of run 25's build, ``flow-1.4`` branch; the base rerun from its ECO stage was killed for memory; ECO databases byte for byte run 25's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 14,332
+     - ``flow_run26_run27.rst``
+   * - run 27
+     - ed7e6cd with the FRAME_START patch
+     - ECO stage at 744f9f9 with ``eco/access_nets.txt`` empty, on a copy of run 25's base build; three attempts killed for memory in the detailed route, retry not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,332
+     - ``flow_run26_run27.rst``

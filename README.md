@@ -94,7 +94,12 @@ What stays open or weak:
   fault tests. The pending-event flop's scan link leaves its own leaf and
   takes two spare buffers. The ECO stage's retry on a net that loses pin
   access has not run in make (run 24's one net is listed in
-  `eco/access_nets.txt`). Its standard-cell power is measured on the
+  `eco/access_nets.txt`), since run 27's three attempts with the list
+  empty were killed for memory in the router. The base layout has not been
+  rebuilt since `flow/eco_route.tcl` took its counts from
+  `flow/route_checks.tcl`, for the same reason, although the ECO layout
+  rebuilt on run 25's base gave release 1.3's digest exactly
+  (`runs/flow_run26_run27.rst`). Its standard-cell power is measured on the
   patched bench's workload, not release 1.2's
   (`runs/release_run24_run25.rst`, *What failed or went unchecked*).
 
