@@ -106,9 +106,24 @@ module rmsc_window_miter (
     .block_taken       (block_taken)
   );
 
+  // With VALID_DATA, the winner and vector data are compared only while
+  // their valid is high, and every other output in every cycle.
+`ifdef VALID_DATA
+  localparam logic [WIDTH-1:0] ALWAYS = {{335{1'b0}}, 1'b1, {40{1'b0}}, {28{1'b1}}};
+
+  logic [WIDTH-1:0] compared;
+
+  assign compared = ALWAYS
+                  | {{335{gold_outputs[68]}}, 1'b0, {40{gold_outputs[27]}}, 28'd0};
+`else
+  logic [WIDTH-1:0] compared;
+
+  assign compared = '1;
+`endif
+
 `ifndef SINGLE
   always @* begin
-    outputs_equal: assert (gold_outputs == mutant_outputs);
+    outputs_equal: assert ((gold_outputs & compared) == (mutant_outputs & compared));
   end
 `endif
 

@@ -16,17 +16,22 @@ trap 'verdict FAIL' ERR
 
 # Each mutant has a patch of one RTL file and a bound check that compares
 # the mutated expression with the RTL's. A module whose check needs
-# invariants of its own keeps them in MODULE_invariants.sv.
+# invariants of its own keeps them in MODULE_invariants.sv. The miter is
+# that of the module that the check is bound into, which is the patched
+# module or one that contains it.
 patch=tests/equiv/$name.patch
 check=tests/equiv/$name.sv
-file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
-module=$(basename "$file" .sv)
-for f in "$check" "tests/equiv/${module}_miter.sv"; do
+for f in "$patch" "$check"; do
   if [ ! -f "$f" ]; then
     echo "missing $f"
     false
   fi
 done
+module=$(sed -n 's/^bind \([a-z0-9_]*\) .*/\1/p' "$check")
+if [ ! -f "tests/equiv/${module}_miter.sv" ]; then
+  echo "missing tests/equiv/${module}_miter.sv"
+  false
+fi
 
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/mutant"
@@ -64,6 +69,13 @@ for copy in gold mutant; do
   "
 done
 
+# A proof that compares some outputs only while their valid is high names
+# the miter's defines for that, one a line, in NAME.defines.
+defines=""
+if [ -f "tests/equiv/$name.defines" ]; then
+  defines=$(sed 's/^/-D/' "tests/equiv/$name.defines" | tr '\n' ' ')
+fi
+
 # Two jobs: a bounded search of the miter for a difference at the ports,
 # which finds a mutant that changes them early, and the unbounded proof by
 # induction that the mutated expression never differs from the RTL's. The
@@ -86,8 +98,8 @@ smtbmc yices
 [script]
 read_rtlil gold.il
 read_rtlil mutant.il
-ports: read_verilog -formal -sv ${module}_miter.sv
-proof: read_verilog -formal -sv -DSINGLE ${module}_miter.sv
+ports: read_verilog -formal -sv $defines${module}_miter.sv
+proof: read_verilog -formal -sv -DSINGLE $defines${module}_miter.sv
 prep -top ${module}_miter
 ports: chformal -remove ${module}_gold
 select -assert-min 1 t:\$check t:\$assert %u
