@@ -426,10 +426,12 @@ site pipeline.
 matcher stuck at 1 in the compare (seed 6)                                             in ``registers``
 ``rmsc_window``: ``read_counted`` inverted     equivalence proof, ``bash               proved equivalent,
 after its load select (seed 4)                 tests/equiv/run.sh read_counted``       ``EQUIV PASS read_counted``
-``rmsc_infill``: ``u_quad_gate`` not forced    no output changes (below)               survives, no proof yet
-on in reset (seed 3)
-``rmsc_matcher``: ``u_best_gate`` of matcher   no output changes (below)               survives, no proof yet
-6 not forced on in reset (seed 6)
+``rmsc_infill``: ``u_quad_gate`` not forced    proof of valid sites, ``bash            site data differs only while
+on in reset (seed 3)                           tests/equiv/run.sh quad_reset``         ``site_valid`` is low,
+                                                                                       ``EQUIV PASS quad_reset``
+``rmsc_matcher``: ``u_best_gate`` of matcher   proof of valid winners, ``bash          winner data differs only while
+6 not forced on in reset (seed 6)              tests/equiv/run.sh best_reset``         its valid is low,
+                                                                                       ``EQUIV PASS best_reset``
 ``rmsc_best``: ``vector_valid`` without        a vector write inside a core reset,     survives, no port can show
 reset (seed 4)                                 which the interface leaves free         it
 =============================================  ======================================  ==============================
@@ -465,17 +467,85 @@ arrays to flops, so that both copies of the window start from zeros. The
 proof takes about 2 minutes.
 
 Clock gates without their reset force. Both gates load registers without
-reset that are always loaded again before they are used, so the lost force
-changes only what they hold between a reset and that load. The quad sums
-are loaded twice after each block is accepted before ``quad_valid`` lets
-step 8 pass, and their logs reach the output only in a band that uses the
-previous frame. A band whose tile failed passes step 8 without them, but it
-is then a fallback band, because a ready tile keeps its error flag until
-the infill releases it. A matcher's best is loaded at the first step of
-every block, before the best select reads it. A proof needs two copies
-with invariants that relate their differing state (the quad sums and the
-logs made from them in fallback blocks) and, for the infill, the tile flags
-held as ``rmsc_axi_rd`` holds them. We have not written it.
+reset, and the RTL also loads them at every edge of a core reset, where the
+mutant keeps what they held. Neither mutant is equivalent at its module's
+ports. In the window, matcher 6 keeps a best cost of 0 through the first
+reset while the RTL loads 0x7fff, and the result register of the best
+select, also forced on in reset, takes the differing winner. The ``ports``
+job with every output compared (``best_reset_strict``) finds
+``winner_cost`` and ``vector_data`` apart at solver step 5, inside the
+first reset, with ``winner_valid`` and ``vector_valid`` low. In the infill,
+a reset that arrives while a block waits at step 8 loads the log input from
+the quad sums, and a long reset carries that log through the forced site
+pipeline to ``site_value``. A directed run of the infill miter (a second
+reset of 12 cycles while a block of a band that uses the previous frame
+waits for its tile) gives ``site_value`` 0x02a6 on the RTL and 0x8059 on
+the mutant in cycle 35, with ``site_valid`` low. The remosaic loads its pin
+register from ``site_value`` while ``bay_valid`` is low, so ``bay_data``
+can differ there too. That last step was not simulated.
+
+What we can prove is that no valid transfer differs, and the two proofs
+show that. Each miter takes defines from ``NAME.defines``, with which the
+data of the winner and vector (``VALID_DATA``) or the site value
+(``VALID_SITE``) are compared only while their valid is high, and every
+other output in every cycle. The matcher's patch changes the gate of
+``INDEX`` 6 alone, and its proof runs on the window's miter, since
+``run.sh`` now takes the module from the check's ``bind`` line. Each check keeps one flag beside each
+register that the mutant may hold differently, set where the two copies
+load differently and otherwise following the register's own loads, and
+proves by induction that no flag reaches a valid output. The invariants of
+``best_reset`` are these:
+
+- While the bests of matcher 6 may differ, the oldest step in the update
+  pipeline or the step sequence is the first step of a block, and no result
+  is pending.
+- While the result register may differ, no winner or vector is valid.
+
+Those of ``quad_reset`` are these:
+
+- With ``quad_valid`` set, all four quad sums are reloaded, and from the
+  first quad shift after an accept the upper two are.
+- In a block in preparation, the logs of terms 0 to 7 are reloaded, and
+  those of terms 8 to 11 unless the band has no previous frame or its tile
+  failed.
+- Past step 8 the tile has settled, and no tile is released while a block
+  is in preparation.
+- An issued block's logs 0 to 7 are reloaded, and 8 to 11 too unless it is
+  a fallback block.
+- No valid stage of the site pipeline holds a value made from a differing
+  log. From stage 2 on, that is the value that the stage's fallback tag
+  selects.
+
+The infill proof assumes, with ``TILE_FLAGS``, that a ready tile keeps its
+flags until the infill releases it or a core reset clears it. That is how
+``rmsc_axi_rd`` holds them, on the same core reset. A ready flag is set
+only by a failed start, which needs the tile not ready, or at the end of
+the fetch under way, which was started for a tile that was not ready, and
+only a release or a core reset clears it. This was read from the RTL and
+not proved on ``rmsc_axi_rd``. Without the assumption
+(``quad_reset_untiled``) the induction fails, since a tile whose error
+flag drops after step 8 turns a fallback block into one that uses the quad
+logs.
+
+========================  ===================================  ======  ============================
+run                       input                                time    result
+========================  ===================================  ======  ============================
+``best_reset``            the survivor, valid winners          180 s   ``EQUIV PASS best_reset``
+``best_reset_strict``     the survivor, every output compared  125 s   ``ports`` fails at step 5
+``best_enable``           matcher 6 loads its bests only in    200 s   ``proof`` fails the induction
+                          reset (bad input)
+``quad_reset``            the survivor, valid sites            5 s     ``EQUIV PASS quad_reset``
+``quad_reset_untiled``    the survivor without ``TILE_FLAGS``  7 s     ``proof`` fails the induction
+``quad_always``           ``u_quad_gate`` forced on in every   5 s     ``proof`` fails the induction
+                          cycle (bad input)
+========================  ===================================  ======  ============================
+
+The three bad inputs end in ``EQUIV FAIL``. The ``ports`` job reaches 12
+cycles, which is short of any valid winner or site, so only the induction
+fails on the two bad mutants. The directed infill run is not part of the
+framework and was run once by hand. Whether the differing data while the
+valids are low reaches a port of ``rmsc`` that the bench compares was not
+checked.
 
 Vector inside a core reset. Without its reset, ``vector_valid`` still
 falls in the second cycle of a core reset, since ``result_valid`` is reset.
