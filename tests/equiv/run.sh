@@ -72,6 +72,13 @@ for copy in gold mutant; do
   "
 done
 
+# A proof that compares some outputs only while their valid is high names
+# the miter's defines for that, one a line, in NAME.defines.
+defines=""
+if [ -f "tests/equiv/$name.defines" ]; then
+  defines=$(sed 's/^/-D/' "tests/equiv/$name.defines" | tr '\n' ' ')
+fi
+
 # Two jobs: a bounded search of the miter for a difference at the ports,
 # which finds a mutant that changes them early, and the unbounded proof by
 # induction that the mutated expression never differs from the RTL's. The
@@ -94,8 +101,8 @@ smtbmc yices
 [script]
 read_rtlil gold.il
 read_rtlil mutant.il
-ports: read_verilog -formal -sv ${module}_miter.sv
-proof: read_verilog -formal -sv -DSINGLE ${module}_miter.sv
+ports: read_verilog -formal -sv $defines${module}_miter.sv
+proof: read_verilog -formal -sv -DSINGLE $defines${module}_miter.sv
 prep -top ${module}_miter
 ports: chformal -remove ${module}_gold
 select -assert-min 1 t:\$check t:\$assert %u
