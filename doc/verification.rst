@@ -84,9 +84,10 @@ the written value (design review R4).
 Runs
 ====
 
-Each run is one plusargs entry. The times are wall-clock seconds for one run
-of our Verilator build (two threads) on the RTL, measured when the runs were
-last made. All runs together take about 6 s, of which ``core_reset`` takes 1 s.
+Each run is one plusargs entry. The twelve runs together take 3.7 s of
+simulation on the sign-off command's build of the RTL, and 5.3 s with the
+release 1.3 bench on the patched RTL (figure ``rtl_simulation_s`` of
+``signoff run --only design,bench``, commit 15039fc). The limit is 40 s.
 
 =============================  ======================================================  ==========
 plusargs                       what it checks                                          findings
@@ -98,15 +99,13 @@ plusargs                       what it checks                                   
 ``+test=stalls +seed=N``       case ``stalls`` with random ``pix_valid`` gaps, long    R1
                                pauses at band, stripe and frame starts, random
                                ``bay_ready``, AXI latency, ``rvalid`` gaps and a
-                               random outstanding limit, and ``bay_ready`` held
-                               low from the start until the engine has held the
-                               input off for 300 cycles; bit-exact; then a core
-                               reset and the case again at full rate on a slow
-                               fabric (latency 700 to 720 cycles, one burst at a
-                               time), bit-exact
-                               random outstanding limit, and a hold of 300 cycles
-                               after column 32 of band 0, which block 0 must wait
-                               out; bit-exact
+                               random outstanding limit, an input hold of 300
+                               cycles after column 32 of band 0, which block 0
+                               must wait out, and ``bay_ready`` held low from the
+                               start until the engine has held the input off for
+                               300 cycles; bit-exact; then a core reset and the
+                               case again at full rate on a slow fabric (latency
+                               700 to 720 cycles, one burst at a time), bit-exact
 ``+test=frames``               case ``frames``: registers for odd frames written       R2, second
                                just after the first word of the frame before, for      review 1
                                even frames after its last word and 16 ``hclk``
@@ -145,7 +144,10 @@ plusargs                       what it checks                                   
                                VECTOR reads with the core held in reset and with a
                                core reset arriving as the read starts must end in
                                ERROR, and a VECTOR read cut by ``hresetn`` must not
-                               block the next one; then all resets together and
+                               block the next one; VECTOR reads at each of the
+                               first seven ``hclk`` edges after ``core_rst_n``
+                               rises must end in ERROR, and one at the twelfth
+                               must be served; then all resets together and
                                case ``resets`` bit-exact
 ``+test=registers``            reset values, write and read-back with reserved bits,   R4, R8
                                PREV_BASE and PREV_STRIDE low bits, two-cycle ERROR
@@ -160,7 +162,14 @@ plusargs                       what it checks                                   
                                from its rising edge by 0 to 7 transfers to the
                                other slave (with 0 or 1 wait states) and a write
                                and read of IRQ_ENABLE, which puts the write in
-                               each cycle around the release
+                               each cycle around the release; then a write held
+                               in the AHB reset after a waited transfer to the
+                               other slave with a byte-sized IDLE in its wait
+                               state, 16 vectors read a second time, a NONSEQ
+                               and SEQ burst of four writes and four reads, the
+                               first nine bands as one frame, band 0 as three
+                               frames of one band, and FRAME_COUNT held for
+                               eight ``hclk`` edges after a core reset
 ``+test=limits``               case ``limits`` bit-exact and its vectors read back     R5, second
                                (offsets 0 and 127 at the stripe edges, ties, ratio     review 1
                                at 0 and 1024, saturated sites, first frame, long
@@ -226,31 +235,418 @@ has no frame.
 Mutants
 =======
 
-The sign-off command's mutant draw on the frozen RTL (commit ed7e6cd) was
-caught by the bench at 28 of 30 in the draw over all modules and 19 of 20 in
-the control draw, with three survivors. Each now has a test or a proof:
+The sign-off command draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. The draw depends
+on a seed. We run the default draw and seeds 2 to 6 on both configurations,
+``signoff/rmsc.toml`` on the frozen RTL and bench and ``signoff/rmsc-eco.toml``
+on the patched ones, each with ``signoff run CONFIG --only mutants --seed N``.
+The two configurations draw the same mutants, since the patches leave the
+text of the old expressions alone, and none of the draws falls in the
+FRAME_START logic. Release 1.3's bench met the bars at the default seed only
+by margin, and missed them at seeds 2, 4 and 6. Release 1.4's bench answers
+every survivor of those draws.
 
-=============================================  ======================================  ==============================
-mutant                                         covered by                              result
-=============================================  ======================================  ==============================
-``rmsc_pix_in``: ``band_info_count`` counts    the band-start latency at eight start   caught, ``core_reset`` fails
-up every cycle (the push term stuck at 1)      phases in ``core_reset``
-``rmsc_pix_in``: ``!engine_margin[9]`` stuck   equivalence proof,                      proved equivalent,
-at 1 in ``engine_issue``                       ``bash tests/equiv/run.sh               ``EQUIV PASS engine_margin``
-                                               engine_margin`` (``make ci-equiv``)
-``rmsc_axi_port``: ``!stale_pending`` stuck    a report line in ``core_reset``         survives, the interface
-at 0 in ``request_ready``                                                              allows what it changes
-=============================================  ======================================  ==============================
+Draws by seed
+-------------
 
-With the band-start check in place, the same draw is caught at 29 of 30 over
-all modules and 19 of 20 in control logic (``signoff run signoff/rmsc.toml
---only mutants``). The descriptor count is now caught by ``core_reset``, and
-the other two still survive the draw. The sign-off command's own proof gives
-up on the read-back margin within its time limit on the whole design, so the
-draw counts it as a survivor although our proof below shows it equivalent.
+Each cell gives the mutants caught over all modules and in control logic.
+"Before" is release 1.3's bench (commit 744f9f9) and "after" is release
+1.4's (commit 15039fc, whose bench and cases the release keeps). The scores are the same on both
+configurations.
+
+=======  ==========================  ==========================
+seed     before (all, control)       after (all, control)
+=======  ==========================  ==========================
+default  29 of 30, 19 of 20          the release run's draw
+2        23 of 30, 17 of 20          27 of 30, 20 of 20
+3        27 of 30, 19 of 20          28 of 30, 20 of 20
+4        24 of 30, 15 of 20          27 of 30, 18 of 20
+5        28 of 30, 19 of 20          30 of 30, 19 of 20
+6        24 of 30, 19 of 20          27 of 30, 20 of 20
+=======  ==========================  ==========================
+
+Survivors and their answers
+---------------------------
+
+The table lists every survivor of the draws before the change, by module.
+A survivor drawn at several seeds is listed once, with each seed and its
+number in that draw. We applied each mutant by hand to a copy of the RTL,
+saw all twelve runs pass on it with release 1.3's bench, and saw the run
+named below fail on it with release 1.4's bench. The draws after the change
+confirm each catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 30 18
+
+   * - seed, number
+     - mutant
+     - answer
+     - result
+   * - **Pixel input**
+     -
+     -
+     -
+   * - 2: 4
+     - ``rmsc_pix_in``: bit 1 of ``fetch_count + {1'b0, fetch_push}`` stuck at 0
+     - slow-fabric replay at the end of ``stalls``, which queues two fetches
+     - caught, ``stalls`` ends in the watchdog
+   * - 2: 13
+     - ``rmsc_log2`` in ``u_long_log2``: bit 1 of the constant in ``nibble_shift = 2'd1`` inverted
+     - dark frame of case ``limits``, long white sites of 43 to 198
+     - caught, ``limits`` mismatches from site 6144
+   * - 2: 96 (control)
+     - ``rmsc_pix_in``: ``gate_margin != 16'd0`` stuck at 1 in ``gate_open``
+     - output held at the start of ``stalls`` until the input waits at the write gate
+     - caught, ``stalls`` mismatches from site 624
+   * - 3: 98 (control)
+     - ``rmsc_pix_in``: ``(take_valid || pix_ready) && take_at_last`` stuck at 0 in ``frame_hold``
+     - frame end with CTRL.ENABLE 0 in ``frames``, a next frame's first word offered
+     - caught, that word is taken
+   * - 4: 29
+     - ``rmsc_pix_in``: bit 1 of the next ``take_row`` inverted
+     - the same
+     - caught, that word is taken
+   * - 4: 98 (control)
+     - ``rmsc_pix_in``: ``take_valid || pix_ready`` stuck at 1 in ``frame_hold``
+     - the same, with a pause of four cycles before the last word
+     - caught, the last word is never taken
+   * - 6: 26
+     - ``rmsc_pix_in``: ``live_config.bands_m1 == 6'd0`` stuck at 0 in ``take_last_band_now``
+     - dark frame of case ``limits``, the first frame of one band and one stripe
+     - caught, FRAME_COUNT 2 where 3 is expected
+   * - 2: 15
+     - ``rmsc_icg`` in ``u_pix_in.u_stage_a_gate``: SE stuck at 1
+     - none, the stage A registers reach the descriptor slots in a core reset (*Survivors without a proof*)
+     - stands, not proved
+   * - 2: 24
+     - ``rmsc_pix_in``: ``gate_margin[10]`` stuck at 0 in ``gate_open``
+     - none, it needs the window's read column as a bound on the pixel input (*Survivors without a proof*)
+     - stands, not proved
+   * - 4: 8
+     - ``rmsc_ratio_trk``: bit 5 of ``12'hfff`` inverted in ``normalized``
+     - proof ``ratio_saturation``, the sum never reaches 4,096
+     - proved equivalent, ``EQUIV PASS ratio_saturation``
+   * - 5: 98 (control)
+     - ``rmsc_ratio_trk``: ``load`` inverted as the condition of ``load_stage_value``
+     - proof ``load_stage``
+     - proved equivalent, ``EQUIV PASS load_stage``
+   * - **Window, matchers, best select and infill**
+     -
+     -
+     -
+   * - 6: 31
+     - ``rmsc_window``: ``match_block[5]`` stuck at 1 in ``lookahead_insert``
+     - input held for 300 cycles after column 32 of band 0 in ``stalls``
+     - caught, both ``stalls`` runs mismatch
+   * - 6: 102 (control)
+     - ``rmsc_window``: ``!shift`` stuck at 0 in ``waiting``
+     - the same hold
+     - caught, both ``stalls`` runs end in the watchdog
+   * - 6: 30
+     - ``rmsc_best``: offset bit 6 of the last matcher stuck at 1 in the compare
+     - tie band of case ``registers``, which the last matcher wins below offset 64
+     - caught, eight vector reads fail in ``registers``
+   * - 4: 93 (control)
+     - ``rmsc_window``: ``read_counted`` inverted after its load select
+     - proof ``read_counted``
+     - proved equivalent, ``EQUIV PASS read_counted``
+   * - 3: 26
+     - ``rmsc_infill``: ``u_quad_gate`` not forced on in reset
+     - proof ``quad_reset`` of every valid site; other cycles allowed (interface, *Streams*)
+     - stands, valid sites proved equal, ``EQUIV PASS quad_reset``
+   * - 6: 9
+     - ``rmsc_matcher``: ``u_best_gate`` of matcher 6 not forced on in reset
+     - proof ``best_reset`` of every valid winner and vector; other cycles allowed (interface, *Streams*)
+     - stands, valid data proved equal, ``EQUIV PASS best_reset``
+   * - 4: 3
+     - ``rmsc_best``: ``vector_valid`` without its reset
+     - none, the interface (*Resets*) and the specification (*Block vectors*) do not fix the last vector that a core reset lets through
+     - stands, allowed
+   * - **Crossings, register file and memories**
+     -
+     -
+     -
+   * - 2: 23, 4: 9
+     - ``rmsc_cdc_vector``: ``quiet`` stuck at 1
+     - VECTOR reads at each of the first seven ``hclk`` edges after ``core_rst_n`` rises end in ERROR, in ``resets``
+     - caught, ``resets`` fails
+   * - 5: 14
+     - ``rmsc_cdc_vector``: bit 2 of the next quiet count stuck at 1
+     - the same
+     - caught, ``resets`` fails
+   * - 2: 99, 4: 96 (control)
+     - ``rmsc_cdc_status``: ``quiet`` inverted
+     - FRAME_COUNT held for eight ``hclk`` edges after a core reset, then 0, in ``registers``
+     - caught, ``registers`` fails
+   * - 2: 18
+     - ``rmsc_cdc_status``: ``quiet_count_reg[3]`` inverted in ``&quiet_count_reg``
+     - the same
+     - caught, ``registers`` fails
+   * - 2: 106 (control)
+     - ``rmsc_ahb_regs``: HREADY inverted as the condition of the size capture
+     - a write held in the AHB reset after a waited transfer to the other slave, with a byte-sized IDLE in its wait state
+     - caught, ``registers`` fails
+   * - 4: 103 (control)
+     - ``rmsc_ahb_regs``: ``ahb_htrans == SEQ`` stuck at 0
+     - a NONSEQ and SEQ burst of four writes and four reads
+     - caught, ``registers`` fails
+   * - 4: 22
+     - ``rmsc_sram_256x32``: the vector memory's write enable stuck at 1
+     - 16 vectors read a second time
+     - caught, ``registers`` fails
+   * - 3: 19
+     - ``rmsc_cdc_config``: BANDS_M1 bit 3 stuck at 0 in the transfer register
+     - the first nine bands of case ``registers`` as one frame
+     - caught, ``registers`` fails
+   * - 5: 3
+     - ``rmsc_cdc_status``: bit 2 of the frame count stuck at 0
+     - band 0 of case ``registers`` as three frames of one band, FRAME_COUNT 5
+     - caught, ``registers`` fails
+   * - 2: 17, 4: 13, 6: 18
+     - ``rmsc_sram_256x64``: the read flag of the output register stuck at 1 or set by writes (stripe buffer ``u_short_1``, tiles 0 and 1)
+     - none (changes no output, see below)
+     - stands, not proved
+   * - 3: 28
+     - ``rmsc_cdc_vector``: ``core_state_reg[0]`` inverted in the hold of CORE_REQUEST
+     - none, a vector read that meets a vector write is issued again two cycles later with the same word (interface, *Transfers*)
+     - stands, allowed
+   * - 6: 1
+     - ``rmsc_cdc_vector``: the core side resets to CORE_REQUEST
+     - none, ``hclk`` has already ended the read in ERROR and only the next read waits (interface, *Transfers*)
+     - stands, allowed
+   * - 4: 104 (control)
+     - ``rmsc_ahb_regs``: ``~ahb_hready`` stuck at 1 in ``deferred_next``
+     - none, it needs an address phase while ``hresetn`` is low, where an AHB-Lite master drives IDLE (interface, *Resets*)
+     - stands, no legal transfer reaches it
+   * - **Earlier survivors**
+     -
+     -
+     -
+   * - default: 28
+     - ``rmsc_pix_in``: ``!engine_margin[9]`` stuck at 1 in ``engine_issue``
+     - proof ``engine_margin``
+     - proved equivalent, ``EQUIV PASS engine_margin``
+   * - default: 99 (control)
+     - ``rmsc_axi_port``: ``!stale_pending`` stuck at 0 in ``request_ready``
+     - none (*Stale beats*, interface *Requests that meet*)
+     - stands, allowed
+
+
+Checks added
+------------
+
+Most survivors change the ports only in a situation that no run reached, so
+each answer is a stimulus or a check in an existing run. The bench keeps all
+of its earlier checks, and every new one names the mutant that it answers.
+
+The fetch queue mutant loses both queued fetches when a third band starts
+while two are waiting, so the infill waits for a tile that is never
+fetched. ``stalls`` now ends with a core reset and the case again on a slow
+fabric, with one burst at a time and a latency of 700 cycles, so that a
+band's fetch takes about 3,000 cycles and two bands queue behind it.
+
+The encoder mutant shifts values below 256 by zero or one nibble instead of
+two or three. No case had a long white site below 256, so case ``limits``
+gained a third frame of one band whose long white sites lie between 43 and
+198, and ``generate.py`` checks that claim. That frame is also the first
+with one band and one stripe, whose first word already belongs to the last
+band, which catches the mutant that misses that case.
+
+With the output held at the start of ``stalls``, the input runs two bands
+ahead of the leading edge and waits at the write gate with a margin of 0.
+The gate mutant then takes one more column and overwrites a column that the
+leading edge has not read yet. Within a band the input fills columns much
+faster than the window uses them, so the window had only ever waited for a
+column of the next band. ``stalls`` now also holds the input for 300 cycles
+after column 32 of band 0, so that block 0 reaches its last step without
+column 33. The RTL waits, one window mutant inserts an invalid column and
+the other never shifts again.
+
+The three frame-end mutants show only while CTRL.ENABLE is 0 at a frame
+end, which no run had. ``frames`` now writes ENABLE 0 during the last
+frame, pauses four cycles before its last word and then offers the first
+word of a next frame, which must wait.
+
+The compare mutant of the best select makes the last matcher's offset look
+64 higher, which matters only when that matcher ties the lowest cost with
+an offset below 64. Case ``registers`` gained an eighteenth band of two
+flat levels with a short exposure of exactly a quarter of the long one, so
+that every candidate whose short columns are 63 and above costs the same
+and offset ``127 - 2j`` wins, which at blocks 32, 36, ..., 60 is the last
+matcher's.
+
+The crossing mutants change the quiet times after a core reset, which are
+the specification's. The core side of the vector crossing shows itself in
+reset for 15 cycles after the release, which ``hclk`` sees two edges later,
+so a VECTOR read at the seventh edge ends in ERROR at every clock phase. A
+read at the eighth edge ends in ERROR only at some phases and is not
+checked. The status crossing loads no bundle for 15 core cycles after the
+reset, and the bundle then needs three ``hclk`` edges to be captured, so
+FRAME_COUNT cannot change before the ninth edge. The mutants change it at
+the sixth to eighth edge.
+
+The register-file mutants need bus traffic that no run made. An AHB-Lite
+master may change an IDLE address phase during another slave's wait state,
+so ``registers`` now shows a byte-sized IDLE there before the engine's
+write, which tells a register that samples the address phase while HREADY
+is low. It also makes a NONSEQ and SEQ burst, reads 16 vectors a second
+time, plays the first nine bands of its case as one frame (BANDS_M1 bit 3)
+and band 0 as three frames of one band (FRAME_COUNT bit 2).
+
+In two cases a new band's vectors take the place of earlier ones in the
+read-back, since the vector memory holds the last four bands of a frame.
+The read-back of ``registers`` now shows bands 14 to 17 where it showed
+bands 13 to 16, and that of ``limits`` shows the dark frame's band in
+vectors 0 to 63 where it showed band 0 of frame 1. Both runs still read all
+256 vectors and compare every output site of those bands.
+
+Proofs
+------
+
+A survivor that changes no output gets our own proof in ``tests/equiv``,
+which ``make ci-equiv`` runs. ``bash tests/equiv/run.sh NAME`` patches a
+copy of the RTL with ``NAME.patch``, binds the check ``NAME.sv`` into the
+module of its ``bind`` line, which is the patched module or one that holds
+it, and runs two SymbiYosys jobs on a miter of the RTL and the mutant with
+the reset free in every cycle. The ``ports`` job searches 12 to 24 cycles
+for a difference at the module's outputs, and the ``proof`` job shows by
+k-induction that the mutated logic never changes what the outputs depend
+on. A job that is undecided or runs past its time limit fails, and each
+proof was seen to fail on a bad input committed beside it. The read-back
+margin proof (*Read-back margin* below) was the first of them.
+
+================================  ===========================================  =======  ===============================
+proof                             what it shows                                time     bad input, result
+================================  ===========================================  =======  ===============================
+``engine_margin``                 the read-back lead never reaches 512 words   80 s     ``engine_empty``, ``ports``
+                                                                                        fails at step 5
+``read_counted``                  the inverted count flag agrees with the      120 s    none, the framework's
+                                  RTL's in row 3, the only row that uses it                 ``engine_empty``
+``ratio_saturation``              the tracker's sum of the short log and the   70 s     ``ratio_saturation_bad``,
+                                  ratio never reaches 4,096                                 the induction fails
+``load_stage``                    the mutant's load register holds the         75 s     ``load_stage_bad``, ``ports``
+                                  clamped load value when the ratio reads it                fails at step 17
+``best_reset``                    no valid winner or vector differs when       180 s    ``best_enable``, the
+                                  matcher 6's best gate is not forced on in                 induction fails
+                                  reset
+``quad_reset``                    no valid site differs when the infill's      5 s      ``quad_always``, the
+                                  quad gate is not forced on in reset                       induction fails
+{SRAM_PROOF_ROWS}
+================================  ===========================================  =======  ===============================
+
+The saturation of the tracker's normalized log is dead logic. The short
+log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
+so their sum never reaches 4,096. The bound on the short log comes from
+the encoder in the pixel input, so ``ratio_saturation`` is bound into
+``rmsc_pix_in`` and reaches the tracker through ``u_tracker``. Four ranges
+close the induction: the short log in stage B and in the tracker is at most
+0xBFF, and the ratio and its load value are at most 1,024.
+
+The inverted load condition loads ``load_stage_value`` in every cycle but
+the load. The active settings switch with the pop of a frame's first word,
+two cycles before the load, so the value is already the clamped load value
+when the ratio reads it. For that the induction needs to know that the pop
+after a frame's first word is not another one, and
+``rmsc_pix_in_invariants.sv`` gained six invariants, on the skid count and
+pointers, the take position against the pop position, and the band-first
+and frame-first flags of the skid, stage A and stage B.
+
+The two clock gates without their reset force are not equivalent at their
+modules' ports, since the RTL loads the gated registers at every edge of a
+core reset, where the mutant keeps what they held. The difference stays in
+data whose valid is low. With every output compared, the ``ports`` job of
+``best_reset_strict`` finds ``winner_cost`` and ``vector_data`` apart at
+step 5 inside the first reset, with both valids low, and a directed run of
+the infill miter gives ``site_value`` 0x02a6 on the RTL and 0x8059 on the
+mutant in cycle 35 of a second, long reset, with ``site_valid`` low. So the
+proofs compare the winner, the vector data and the site value only while
+their valid is high, and every other output in every cycle
+(``NAME.defines`` sets ``VALID_DATA`` or ``VALID_SITE`` in the miter).
+Their invariants follow each register that the two copies may hold
+differently, and show that none reaches a valid output. The infill proof
+assumes (``TILE_FLAGS``) that a ready tile keeps its flags until the infill
+releases it or a core reset clears it, which is how ``rmsc_axi_rd`` holds
+them, read from the RTL and not proved there. Without the assumption
+(``quad_reset_untiled``) the induction fails. The remosaic loads its pin
+register from ``site_value`` while ``bay_valid`` is low, so ``bay_data`` may
+differ in cycles without a transfer, which the interface allows (*Streams*,
+a word transfers where valid and ready are high). We did not simulate that
+last step.
+
+Survivors without a proof
+-------------------------
+
+Two survivors of the pixel input have neither a test nor a proof, and they
+stay open.
+
+The stage A clock gate, always open, loads the stage A registers in cycles
+without a pop. The readers on their own enables take them only with
+``stage_a_valid`` or one cycle after it, but a core reset forces every gate
+open, and the descriptor slots, the address sums and the fetch slots then
+load from stage A whatever it holds. After a cycle without a pop the
+mutant's stage A holds the skid head rather than the last pop, so a second
+reset copies other flags into the descriptor slots, and
+``bash tests/equiv/run.sh stage_a_gate`` finds ``band_info`` apart at step
+7 with ``band_info_valid`` low (``EQUIV FAIL stage_a_gate``). The window
+takes ``band_info`` only while it is valid, the read master takes
+``fetch`` only with ``fetch_valid``, and the address sums are loaded again
+at the first band after a reset, so we expect the ports of ``rmsc`` to be
+unchanged. A proof needs a miter that compares ``band_info`` and ``fetch``
+only while they are valid, with a check of those two readers.
+
+The margin bit mutant differs from the RTL only when the write gate margin
+is exactly 1,024 columns, which needs the leading edge 14 bands ahead of
+the band being popped. The window reads only written columns, so the
+leading edge is about two bands ahead at most. In ``rmsc_pix_in`` alone
+the read column is a free input, so the mutant does change the pop there
+(``EQUIV FAIL gate_margin``, outputs apart at step 13). A proof needs the
+window to keep its read column at or behind the written column, that bound
+as an assumption of the pixel input's miter, and an invariant that ties the
+written column to the pop position.
+
+Survivors that the interface allows
+-----------------------------------
+
+Four survivors change the ports only in ways that the interface leaves
+free, so no test can fail them and no proof can stand in.
+
+Without its reset, the best select's ``vector_valid`` still falls in the
+second cycle of a core reset, since ``result_valid`` is reset. When the
+first reset edge finds a block's result ready, the mutant writes that
+block's vector, with the correct word, in the first cycle of the reset,
+where the RTL drops it. The interface (*Resets*) and the specification
+(*Block vectors*) fix neither the cycle in which a vector is written nor
+the last block whose vector a core reset lets through.
+
+The retry mutant of the vector crossing sends a VECTOR read that meets a
+vector write back to its idle state, and the read is issued again two core
+cycles later. The word is the same and the read takes two core cycles
+longer, which the interface allows (*Transfers*, a vector read takes about
+10 ``hclk`` cycles). The reset-state mutant of the same crossing starts its
+core side in CORE_REQUEST, reads the vector memory during a core reset and,
+if a request is still up after the release, completes it before the quiet
+time ends. By then ``hclk`` has already ended that read in ERROR, so the
+late acknowledge only delays the next read.
+
+The register file's ``~ahb_hready`` stuck at 1 in ``deferred_next``
+differs only while HREADY is high in the data phase of a transfer that the
+engine holds in reset. It needs an address phase while ``hresetn`` is low,
+where an AHB-Lite master drives IDLE (interface, *Resets*), and the bench
+leaves such transfers out (*What is not checked*).
+
+The stale-burst count is the fourth, described below.
+
+Earlier survivors
+-----------------
+
+The first draw on the frozen RTL (commit ed7e6cd) caught 28 of 30 and 19
+of 20, with three survivors. The descriptor count is now caught by
+``core_reset``, the read-back margin has its proof, and the stale-burst
+count stands, as the next three sections describe.
 
 Descriptor count
-----------------
+~~~~~~~~~~~~~~~~
 
 The wrong count runs freely and wraps every eight cycles, so the first word
 of a band is held for it half of the time, for one to four cycles. With a full pipeline
@@ -263,7 +659,7 @@ and phases 4 to 7 gave 1,137, 1,136, 1,135 and 1,134 cycles, so the run ends
 in ``BENCH FAIL``. The RTL passes with 1,133 cycles at every phase.
 
 Read-back margin
-----------------
+~~~~~~~~~~~~~~~~
 
 This mutant changes nothing at any port, so it gets a proof instead of a
 test. It removes the sign check from the read-back issue of the pixel input,
@@ -280,14 +676,14 @@ job        what it shows
            the first edge, has the same value on every output for 12 cycles
            (bounded, Yices), which finds a mutant that changes the ports
            early
-``proof``  by k-induction (8 solver steps, 4 cycles), the invariants of the
+``proof``  by k-induction (8 solver steps, 4 cycles), nine invariants of the
            RTL hold in every reachable state, and with them the mutated issue
            expression equals the RTL's (``tests/equiv/engine_margin.sv``)
 =========  =====================================================================
 
-The invariants are in ``tests/equiv/rmsc_pix_in_invariants.sv``. Nine of them
-tie the write count, the read-back count, the write queue and the site
-pipeline to the pop position. Since the mutated expression equals the RTL's in every
+The invariants are in ``tests/equiv/rmsc_pix_in_invariants.sv``. They tie the
+write count, the read-back count, the write queue and the site pipeline to
+the pop position. Since the mutated expression equals the RTL's in every
 reachable state, the mutant takes the RTL's next state in every cycle and its
 outputs are the RTL's. The rest of the engine then sees the same inputs, so
 the ports of ``rmsc`` are the same as well. The proof models the clock gate
@@ -295,7 +691,7 @@ cell as a flop on the falling edge, which loads the same enable as its latch
 because the proof's inputs change only at a rising edge, as they do behind
 the block's input registers. ``scan_en`` is held low, as in functional use.
 The pixel input has no sum wider than 16 bits, so Yices is safe here. The
-script takes about 75 s and ends with ``EQUIV PASS engine_margin`` or
+script takes about 90 s and ends with ``EQUIV PASS engine_margin`` or
 ``EQUIV FAIL engine_margin``, and a job that is undecided or runs past its
 time limit is a failure. It fails on a mutant that changes the ports:
 ``bash tests/equiv/run.sh engine_empty`` drops the empty-margin test instead,
@@ -303,7 +699,7 @@ and the ``ports`` job finds the outputs apart at solver step 5, where the
 mutant issues a read-back right after the reset with nothing written.
 
 Stale beats
------------
+~~~~~~~~~~~
 
 This mutant does change the ports. After a core reset that found a burst
 waiting for ARREADY, the RTL issues no new burst until that burst's 32
@@ -320,396 +716,21 @@ until the interface fixes the order, for example no new burst until the
 beats owed at the release have been taken, and the bench then checks it.
 A proof cannot stand in, since the ports differ.
 
-Pixel input at other seeds
---------------------------
-
-The draws at seeds 2 to 6 left eleven survivors in the pixel input and
-the modules inside it. Seven now fail a run, two are proved equivalent,
-one changes outputs of the pixel input only while they are not valid,
-and one has no proof yet:
-
-=============================================  ======================================  =======================mutant                                         covered by                              result
-=============================================  ======================================  ==============================
-``rmsc_pix_in``: bit 1 of the sum              the slow-fabric pass of ``stalls``      caught, watchdog
-``fetch_count + {1'b0, fetch_push}`` stuck
-at 0
-``rmsc_log2`` in ``u_long_log2``: the          the dark frame of case ``limits``       caught, ``limits`` mismatches
-nibble shift of values below 256 loses bit 1                                           from site 6144
-``rmsc_pix_in``: ``gate_margin != 16'd0``      the output stall of ``stalls``          caught, ``stalls`` mismatches
-stuck at 1 in ``gate_open``                                                            from site 624
-``rmsc_pix_in``: the ``frame_hold`` term       the frame end without ENABLE in         caught, the next frame's word
-``(take_valid || pix_ready) && take_at_last``  ``frames``                              is taken
-stuck at 0
-``rmsc_pix_in``: ``take_valid || pix_ready``   the same                                caught, the last word is never
-stuck at 1 in ``frame_hold``                                                           taken
-``rmsc_pix_in``: bit 1 of the next             the same                                caught, the next frame's word
-``take_row`` inverted                                                                  is taken
-``rmsc_pix_in``: the ``take_last_band_now``    the dark frame of case ``limits``       caught, FRAME_COUNT 2 and no
-term ``live_config.bands_m1 == 6'd0`` stuck                                            frame end at site 7167
-at 0
-``rmsc_icg`` in ``u_stage_a_gate``: SE stuck   none, proof ``stage_a_gate`` fails      survives, changes descriptors
-at 1                                                                                   and fetches while not valid
-``rmsc_pix_in``: ``gate_margin[10]`` stuck     none, proof ``gate_margin`` fails       survives, no proof yet
-at 0 in ``gate_open``
-``rmsc_ratio_trk``: bit 5 of ``12'hfff``       equivalence proof ``ratio_saturation``  proved equivalent,
-inverted in ``normalized``                     (``make ci-equiv``)                     ``EQUIV PASS ratio_saturation``
-``rmsc_ratio_trk``: ``load`` inverted as the   equivalence proof ``load_stage``        proved equivalent,
-condition of ``load_stage_value``              (``make ci-equiv``)                     ``EQUIV PASS load_stage``
-=============================================  ======================================  ==============================
-
-We applied each mutant by hand to a copy of the RTL and ran all twelve
-runs. The bench passed each of them before these checks were added, and
-after them the runs named above fail, with the RTL's assertions switched
-off as in the draw.
-
-The fetch queue mutant loses both queued fetches when a third band starts
-while two are waiting, so the infill waits for a tile that is never
-fetched. With one burst at a time and a latency of 700 cycles, a band's
-fetch takes about 3,000 cycles and two bands queue behind it.
-
-The encoder mutant shifts values below 256 by zero or one nibble instead of
-two or three. Until now no case had a long white site below 256, so the
-``limits`` case gained a third frame of one band whose long white sites lie
-between 43 and 198, and ``generate.py`` checks that claim. That frame is
-also the first with one band and one stripe, whose first word already
-belongs to the last band, so it catches the mutant that misses that case.
-
-With the output held, the input runs two bands ahead of the leading edge
-and waits at the write gate, with the margin at 0. The gate mutant then
-takes one more column and overwrites a column that the leading edge has not
-read yet, and the output of block 39 of band 0 differs.
-
-The three frame-end mutants show only while ``CTRL.ENABLE`` is 0 at a frame
-end, which no run had. The take-row mutant flips bit 1 of the row count on
-every word, so the last band ends two rows early and the frame end is not
-found. The four-cycle pause before the last word makes the hold that is
-stuck at 1 refuse the last word as well.
-
-The stage A clock gate, always open, loads the stage A registers in
-cycles without a pop. The readers on their own enables take them only
-with ``stage_a_valid`` or one cycle after it (stage B, the descriptor
-slots, the address sums and ``fetch_parity``). A core reset, however,
-forces every gate open, and the descriptor slots, the address sums and
-the fetch slots then load from stage A whatever it holds. After a cycle
-without a pop the mutant's stage A holds the skid head rather than the
-last pop, so a second reset copies other flags into the descriptor
-slots. ``bash tests/equiv/run.sh stage_a_gate`` keeps the mutant's
-registers beside the RTL's, and its ``ports`` job finds ``band_info``
-apart at solver step 7, in a second reset, with
-``band_info_valid`` low. It ends in ``EQUIV FAIL stage_a_gate``, so the
-mutant changes an output of the pixel input and no proof of it can pass.
-
-We still expect the ports of ``rmsc`` to be unchanged. The window takes
-``band_info`` only with ``band_info_ready``, which needs
-``band_info_valid``, and the read master takes ``fetch`` only with
-``fetch_valid``. Its ``fetch_ready`` depends on the fetch parity, but
-the pixel input uses it only with ``fetch_valid``. After the reset the
-first band is a frame's first band, so the address sums are loaded again
-before they are used. A proof of this needs a miter that compares
-``band_info`` and ``fetch`` only while they are valid, together with a
-check of those two readers, and we have not written it.
-
-The margin bit mutant differs from the RTL only when the write gate margin
-is exactly 1,024 columns, which needs the leading edge 14 bands ahead of the
-band being popped. The window reads only written columns, so the leading
-edge is about two bands ahead of the gate band at most, and the margin
-stays far below 1,024. In ``rmsc_pix_in`` alone ``read_column`` is a free
-input, so the mutant does change the pop there, and ``bash
-tests/equiv/run.sh gate_margin`` ends in ``EQUIV FAIL gate_margin`` with
-the outputs apart at solver step 13. A proof needs three parts.
-The window must keep ``read_column`` at or behind ``written_column``, with
-``written_column`` rising by at most one a cycle. The pixel input's miter
-must take that as an assumption on its inputs, which ``run.sh`` cannot
-express yet. An invariant must tie ``written_column`` to the pop position,
-as ``long_position`` does for the long words. We have not written it.
-
-The tracker's saturation of the normalized log is dead logic. The short
-log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most
-1,024, so their sum never reaches 4,096 and the inverted constant is
-never selected. The bound on the short log comes from the encoder in the
-pixel input, so the check ``tests/equiv/ratio_saturation.sv`` is bound
-into ``rmsc_pix_in`` and reaches the tracker through ``u_tracker``.
-``run.sh`` now runs each proof on the module that its check is bound
-into, which may contain the patched module. Four ranges close the
-induction. The short log in stage B and in the tracker is at most 0xBFF,
-and the ratio and its load value are at most 1,024, since both loads are
-clamped. The script takes about 70 s and ends with ``EQUIV PASS
-ratio_saturation``. Its bad input, ``ratio_saturation_bad``, selects the
-saturation by bit 11 of the sum, which short sites reach, and the
-``proof`` job fails the induction on ``mutant_agrees`` (``EQUIV FAIL
-ratio_saturation_bad``).
-
-The inverted load condition loads ``load_stage_value`` in every cycle but
-the load, so the ratio takes the initial ratio of the cycle before the
-load. The active settings switch with the pop of the frame's first word,
-two cycles before the load. The check ``tests/equiv/load_stage.sv``
-keeps the mutant's register beside the RTL's and proves that at the load
-it already holds the clamped load value, so the two agree in the next
-cycle, the only one in which the ratio reads them. For that the induction
-needs to know that the pop after a frame's first word is not another
-one, and ``rmsc_pix_in_invariants.sv`` gained six invariants for it:
-
-======================  ===================================================
-invariant               what it states
-======================  ===================================================
-``skid_size``           the skid count plus both ready registers is at most
-                        4, and the pointers differ by the count
-``take_ahead``          the take position in the band leads the pop
-                        position by the skid count
-``skid_flags``          each skid entry's band first flag marks band
-                        position 0, and its frame first flag implies it
-``stage_a_flags``       the same for stage A while it is valid
-``stage_a_load_first``  a load in stage A is a frame's first word
-``stage_b_load_first``  a load in stage B is at band position 0
-======================  ===================================================
-
-The script takes about 75 s and ends with ``EQUIV PASS load_stage``. Its
-bad input, ``load_stage_bad``, loads the register with ``load_stage``,
-one cycle late, and the ``ports`` job finds the ratio output apart at
-solver step 17 (``EQUIV FAIL load_stage_bad``).
-
-Datapath survivors of seeds 3 to 6
-----------------------------------
-
-The draws with ``--seed`` 3 to 6 left seven survivors in the window, the
-matchers, best select and the infill. Three now fail a run, one is proved
-equivalent, two change no output and one changes only a vector written
-inside a core reset:
-
-=============================================  ======================================  ==============================
-mutant                                         covered by                              result
-=============================================  ======================================  ==============================
-``rmsc_window``: ``match_block[5]`` stuck at   the input held after column 32 of       caught, both ``stalls`` runs
-1 in ``lookahead_insert`` (seed 6)             band 0 in ``stalls``                    mismatch
-``rmsc_window``: ``!shift`` stuck at 0 in      the same hold                           caught, both ``stalls`` runs
-``waiting`` (seed 6)                                                                   end in the watchdog
-``rmsc_best``: offset bit 6 of the last        the tie band of case ``registers``      caught, eight vectors differ
-matcher stuck at 1 in the compare (seed 6)                                             in ``registers``
-``rmsc_window``: ``read_counted`` inverted     equivalence proof ``read_counted``      proved equivalent,
-after its load select (seed 4)                 (``make ci-equiv``)                     ``EQUIV PASS read_counted``
-``rmsc_infill``: ``u_quad_gate`` not forced    no output changes (below)               survives, no proof yet
-on in reset (seed 3)
-``rmsc_matcher``: ``u_best_gate`` of matcher   no output changes (below)               survives, no proof yet
-6 not forced on in reset (seed 6)
-``rmsc_window``: ``read_counted`` inverted     equivalence proof, ``bash               proved equivalent,
-after its load select (seed 4)                 tests/equiv/run.sh read_counted``       ``EQUIV PASS read_counted``
-``rmsc_infill``: ``u_quad_gate`` not forced    proof of valid sites, ``bash            site data differs only while
-on in reset (seed 3)                           tests/equiv/run.sh quad_reset``         ``site_valid`` is low,
-                                                                                       ``EQUIV PASS quad_reset``
-``rmsc_matcher``: ``u_best_gate`` of matcher   proof of valid winners, ``bash          winner data differs only while
-6 not forced on in reset (seed 6)              tests/equiv/run.sh best_reset``         its valid is low,
-                                                                                       ``EQUIV PASS best_reset``
-``rmsc_best``: ``vector_valid`` without        a vector write inside a core reset,     survives, no port can show
-reset (seed 4)                                 which the interface leaves free         it
-=============================================  ======================================  ==============================
-
-Input held inside a band. Within a band the input fills columns much
-faster than the window uses them, so the window had only ever waited for a
-column of the next band, where it inserts an invalid column instead. The
-``stalls`` runs now hold the input for 300 cycles after column 32 of band
-0. The window has then refilled columns 0 to 32 and block 0 reaches its
-last step without column 33. The RTL waits and stays bit-exact. The first
-mutant inserts an invalid column and the output differs, and the second
-never shifts again, so the run ends in the watchdog.
-
-Tie won by the last matcher. The compare mutant makes the last matcher's
-offset look 64 higher, which matters only when that matcher holds the
-lowest cost with an offset below 64 and another matcher ties it. Case
-``registers`` gains an eighteenth band of two flat levels with a short
-exposure of exactly a quarter, so the tracker settles and every candidate
-whose short columns are 63 and above costs the same. Offset ``127 - 2j``
-wins, and at blocks 32, 36, ..., 60 it is the last matcher's. The mutant
-picks a wrong winner there, and eight vector reads fail. The band's vectors
-replace those of band 13, and the first 17 bands keep their data.
-
-Count flag. The mutant inverts ``read_counted`` after its load select, so
-the flag toggles in every cycle without a read start. A read takes rows 0
-to 3 in the four cycles after its start, and the read position uses the
-flag only in row 3, where it is back to the RTL's value. The check in
-``tests/equiv/read_counted.sv`` keeps the mutant's register beside the
-RTL's and proves by induction that the two agree in rows 1 and 3 and
-differ in rows 0 and 2, and the ``ports`` job finds no difference at the
-window's outputs in 24 steps. ``tests/equiv/run.sh`` now maps register
-arrays to flops, so that both copies of the window start from zeros. The
-proof takes about 2 minutes.
-
-Clock gates without their reset force. Both gates load registers without
-reset, and the RTL also loads them at every edge of a core reset, where the
-mutant keeps what they held. Neither mutant is equivalent at its module's
-ports. In the window, matcher 6 keeps a best cost of 0 through the first
-reset while the RTL loads 0x7fff, and the result register of the best
-select, also forced on in reset, takes the differing winner. The ``ports``
-job with every output compared (``best_reset_strict``) finds
-``winner_cost`` and ``vector_data`` apart at solver step 5, inside the
-first reset, with ``winner_valid`` and ``vector_valid`` low. In the infill,
-a reset that arrives while a block waits at step 8 loads the log input from
-the quad sums, and a long reset carries that log through the forced site
-pipeline to ``site_value``. A directed run of the infill miter (a second
-reset of 12 cycles while a block of a band that uses the previous frame
-waits for its tile) gives ``site_value`` 0x02a6 on the RTL and 0x8059 on
-the mutant in cycle 35, with ``site_valid`` low. The remosaic loads its pin
-register from ``site_value`` while ``bay_valid`` is low, so ``bay_data``
-can differ there too. That last step was not simulated.
-
-What we can prove is that no valid transfer differs, and the two proofs
-show that. Each miter takes defines from ``NAME.defines``, with which the
-data of the winner and vector (``VALID_DATA``) or the site value
-(``VALID_SITE``) are compared only while their valid is high, and every
-other output in every cycle. The matcher's patch changes the gate of
-``INDEX`` 6 alone, and its proof runs on the window's miter, since
-``run.sh`` now takes the module from the check's ``bind`` line. Each check keeps one flag beside each
-register that the mutant may hold differently, set where the two copies
-load differently and otherwise following the register's own loads, and
-proves by induction that no flag reaches a valid output. The invariants of
-``best_reset`` are these:
-
-- While the bests of matcher 6 may differ, the oldest step in the update
-  pipeline or the step sequence is the first step of a block, and no result
-  is pending.
-- While the result register may differ, no winner or vector is valid.
-
-Those of ``quad_reset`` are these:
-
-- With ``quad_valid`` set, all four quad sums are reloaded, and from the
-  first quad shift after an accept the upper two are.
-- In a block in preparation, the logs of terms 0 to 7 are reloaded, and
-  those of terms 8 to 11 unless the band has no previous frame or its tile
-  failed.
-- Past step 8 the tile has settled, and no tile is released while a block
-  is in preparation.
-- An issued block's logs 0 to 7 are reloaded, and 8 to 11 too unless it is
-  a fallback block.
-- No valid stage of the site pipeline holds a value made from a differing
-  log. From stage 2 on, that is the value that the stage's fallback tag
-  selects.
-
-The infill proof assumes, with ``TILE_FLAGS``, that a ready tile keeps its
-flags until the infill releases it or a core reset clears it. That is how
-``rmsc_axi_rd`` holds them, on the same core reset. A ready flag is set
-only by a failed start, which needs the tile not ready, or at the end of
-the fetch under way, which was started for a tile that was not ready, and
-only a release or a core reset clears it. This was read from the RTL and
-not proved on ``rmsc_axi_rd``. Without the assumption
-(``quad_reset_untiled``) the induction fails, since a tile whose error
-flag drops after step 8 turns a fallback block into one that uses the quad
-logs.
-
-========================  ===================================  ======  ============================
-run                       input                                time    result
-========================  ===================================  ======  ============================
-``best_reset``            the survivor, valid winners          180 s   ``EQUIV PASS best_reset``
-``best_reset_strict``     the survivor, every output compared  125 s   ``ports`` fails at step 5
-``best_enable``           matcher 6 loads its bests only in    200 s   ``proof`` fails the induction
-                          reset (bad input)
-``quad_reset``            the survivor, valid sites            5 s     ``EQUIV PASS quad_reset``
-``quad_reset_untiled``    the survivor without ``TILE_FLAGS``  7 s     ``proof`` fails the induction
-``quad_always``           ``u_quad_gate`` forced on in every   5 s     ``proof`` fails the induction
-                          cycle (bad input)
-========================  ===================================  ======  ============================
-
-The three bad inputs end in ``EQUIV FAIL``. The ``ports`` job reaches 12
-cycles, which is short of any valid winner or site, so only the induction
-fails on the two bad mutants. The directed infill run is not part of the
-framework and was run once by hand. Whether the differing data while the
-valids are low reaches a port of ``rmsc`` that the bench compares was not
-checked.
-
-Vector inside a core reset. Without its reset, ``vector_valid`` still
-falls in the second cycle of a core reset, since ``result_valid`` is reset.
-When the first reset edge finds a block's result ready, the mutant writes
-that block's vector, with the correct word, in the first cycle of the
-reset, where the RTL drops it. The interface (*Resets*) and the
-specification (*Clocks, resets and modes*, *Block vectors*) fix neither the
-cycle in which a vector is written nor the last block whose vector a core
-reset lets through, and the mutant acts like an engine that writes its
-vectors one cycle sooner. The bench cannot see from the ports which block
-was in flight, so no test can fail it, and it stays a survivor.
-=======
-Crossings and register file
----------------------------
-
-The draws at seeds 2 to 6 left survivors in the clock crossings, the
-register file and the macro wrappers. Most of them change the ports only in
-a situation that no run reached, so we added a check for each in
-``resets`` or ``registers``:
-
-==========================================  ============================================  ==============================
-mutant                                      check                                         result
-==========================================  ============================================  ==============================
-``rmsc_cdc_vector``: ``quiet`` stuck at 1,  VECTOR reads at each of the first seven       caught, ``resets`` fails
-or the quiet count stepping from 0 to 5     ``hclk`` edges after ``core_rst_n`` rises
-                                            end in ERROR, one at the twelfth is served
-``rmsc_cdc_status``: ``quiet`` inverted,    FRAME_COUNT keeps its value in reads at the   caught, ``registers`` fails
-or the quiet time cut to 7 cycles           first eight ``hclk`` edges after
-                                            ``core_rst_n`` rises, then reads 0
-``rmsc_ahb_regs``: HREADY inverted in the   a write held in the AHB reset after a         caught, ``registers`` fails
-size capture of the address phase           waited transfer to the other slave, in
-                                            whose wait state the master shows an IDLE
-                                            of byte size
-``rmsc_ahb_regs``: SEQ not decoded          an incrementing burst, NONSEQ then SEQ, of    caught, ``registers`` fails
-                                            four writes and four reads
-``rmsc_sram_256x32``: write enable stuck    16 vectors read a second time                 caught, ``registers`` fails
-at 1 in the vector memory
-``rmsc_cdc_config``: BANDS_M1 bit 3 stuck   the first nine bands of case ``registers``    caught, ``registers`` fails
-at 0 in the transfer register               as a frame of nine bands: one frame,
-                                            FRAME_DONE and no TAG_ERROR
-``rmsc_cdc_status``: bit 2 of the frame     band 0 of case ``registers`` as three         caught, ``registers`` fails
-count stuck at 0                            frames of one band, FRAME_COUNT 5
-==========================================  ============================================  ==============================
-
-The quiet times are the specification's. The core side of the vector
-crossing shows itself in reset for 15 cycles after the release, which
-``hclk`` sees two edges later, so a read at the seventh edge ends in ERROR
-at every clock phase. A read at the eighth edge ends in ERROR only at some
-phases and is not checked. The status crossing loads no bundle for 15
-core cycles after the reset, and the bundle then needs two ``hclk`` edges
-in the synchronizer and one to be captured, so FRAME_COUNT cannot change
-before the ninth edge. The cut quiet times change it at the sixth to
-eighth edge.
-
-Four kinds of survivor stand:
-
-- The retry in ``rmsc_cdc_vector`` (``core_state_reg[0]`` inverted in the
-  hold of CORE_REQUEST) sends a vector read that meets a vector write back
-  to CORE_IDLE, and it is issued again two cycles later. The word is the
-  same and the read only takes two core cycles longer, which the interface
-  allows (*Transfers*, a vector read takes about 10 ``hclk`` cycles).
-- The reset state of ``rmsc_cdc_vector``'s core side as CORE_REQUEST
-  (bit 0 inverted) reads the vector memory during a core reset and, if a
-  request is still up after the release, completes it before the quiet
-  time ends. By then ``hclk`` has already ended that read in ERROR, so the
-  late acknowledge only delays the next read until it falls, which the
-  interface allows (*Transfers*).
-- ``rmsc_ahb_regs``: ``~ahb_hready`` stuck at 1 in ``deferred_next``
-  differs only while HREADY is high in the data phase of a transfer that
-  the engine holds in reset. A compliant bus drives HREADY from the
-  engine's own HREADYOUT then, which is low, so it needs a transfer issued
-  while ``hresetn`` is low, where an AHB-Lite master issues IDLE (see
-  *What is not checked*).
-- ``rmsc_sram_256x64``: the read flag of the output register stuck at 1, or
-  set by writes too, in a stripe or tile macro wrapper. It changes the
-  output register only in cycles that no reader samples. A read in cycle
-  t loads the register at the end of cycle t+1 from the macro's output,
-  which then holds the read word in either case, and the window's edge
-  stage and the infill take the word at the end of cycle t+2. The next
-  access reaches the register one edge after that. So no output changes.
-  A proof like the one for the read-back margin could show it, with the
-  wrapper's output compared only in the cycles where the window or the
-  infill samples it.
-
 Release 1.3 bench
 =================
 
 Release 1.3 adds the FRAME_START bit (specification, *Status events*). The
 frozen bench and cases stay as they are, and the ECO build applies
 ``eco/bench.patch``, ``eco/model.patch`` and ``eco/cases.patch`` to a copy
-under ``build/rmsc-eco/src``. The patched bench only adds checks, in the
-twelve runs that already exist. Each run reads its cases from the patched
-copy through ``+cases``, and only the seven ``final.hex`` files change,
-since the patched model now sets bit 3 at every frame's first word.
+under ``build/rmsc-eco/src``. The patched bench runs every check of the
+frozen bench and adds its own, in the twelve runs that already exist. Each
+run reads its cases from the patched copy through ``+cases``, and only the
+``final.hex`` files change, since the patched model sets bit 3 at every
+frame's first word. Release 1.4 regenerated both patches against its own
+bench and cases.
 
 =====================  ======================================================
-run                    checks added for FRAME_START
+run                    checks added for FRAME_START in release 1.3
 =====================  ======================================================
 every run              bit 3 clear before each frame's first word and set
                        16 ``hclk`` cycles after it, cleared after each frame
@@ -728,15 +749,93 @@ every run              bit 3 clear before each frame's first word and set
                        reads 0 after an AHB reset
 =====================  ======================================================
 
-On the frozen RTL the patched bench fails all twelve runs, for example
-with ``STATUS 4, expected c`` and ``FRAME_START lost in the core reset``.
-The mutant draw on the patched RTL placed no mutant in the new logic, so
-eleven faults were planted there in a scratch copy, from the event losing
-to its W1C write to bit 3 left out of the AHB reset, and the patched bench
-caught each of them. They are not kept as fault tests of the sign-off
-configuration. The order between FRAME_START and its W1C write is checked, in
-``frames`` alone. Events lost near a reset are not checked, since the
-interface allows either outcome.
+Release 1.4 adds checks of the event against W1C writes of its bit in six
+more runs and checks near each reset:
+
+=====================  ======================================================
+run                    checks added for FRAME_START in release 1.4
+=====================  ======================================================
+``workload``,          W1C writes of bit 3 in every ``hclk`` cycle from
+``stalls``,            before each frame's first word until 4 to 9 cycles
+``limits``,            after the bench sees it taken (0 to 7 in the start
+``errors``,            phases), with IRQ_ENABLE = FRAME_START. An event that
+``core_reset``         arrives before the last write must give one ``irq``
+(start phases)         pulse of one cycle and leave bit 3 clear, and one that
+                       arrives in the cycle of the last write or later must
+                       leave bit 3 set and ``irq`` high. Each run must put at
+                       least one event against a write
+``core_reset``         12 core resets from 4 cycles before to 18 after a
+                       frame's first word. Bit 3 is cleared 16 ``hclk``
+                       cycles after the release and must stay clear, and the
+                       first word taken after the reset must set it and
+                       raise ``irq``
+``ahb_reset``          16 AHB resets from 3 ``hclk`` cycles before to 40
+                       after a frame's first word. IRQ_ENABLE must read 0
+                       after each, and STATUS too when the event reached it
+                       32 or more cycles before the reset. Bit 3 is cleared
+                       32 cycles after the release and must stay clear until
+                       the next frame start, which must set it
+``axi_reset``          10 AXI resets placed so that the first word is taken
+                       from before the synchronized reset to after it. Bit 3
+                       must be set within 16 cycles and ``irq`` must follow
+=====================  ======================================================
+
+The margins come from the crossing. An event reaches STATUS within 16
+``hclk`` cycles, the age of the status bundle, so an event from before a
+reset can still be set only while the last bundle is captured. We wait 16
+cycles after a core reset and 32 after an AHB reset, twice that age, before
+clearing bit 3 and requiring it to stay clear. After an AHB reset, the
+frame start that must set bit 3 comes well after the release: we reset the
+core and offer the first word 400 core cycles later, about 140 ``hclk``
+cycles. When the bench's own W1C write has cleared the last frame's bit
+after its event, the final STATUS is compared with ``final.hex`` less bit
+3. This happens in ``stalls``, ``limits`` and ``errors``. On the RTL, 12 of
+the 15 swept events met a W1C write, and 3 arrived in the cycle of the last
+write and stayed set.
+
+Planted faults
+--------------
+
+The mutant draw on the patched RTL puts no mutant in the new logic, so we
+keep eleven faults planted there as patches of the patched tree in
+``tests/frame_start/``, and ``make ci-frame-start`` (part of ``make ci``)
+runs them. ``tests/frame_start/run.sh`` builds the patched tree and checks
+that the clean bench passes all twelve runs. It then builds the bench once
+for each fault and requires ``BENCH FAIL`` or a hang in each run that the
+patch names. A patch that does not apply or changes no RTL, a build that
+fails or a run without a verdict counts as a miss, and the script ends with
+``frame-start: PASS`` only when every fault is caught. A patch that changes
+only a comment gives ``comment_only: MISSED`` and ``frame-start: FAIL``.
+
+==============================  ==========================================  ==============================
+fault                           what it changes                             runs that must fail
+==============================  ==========================================  ==============================
+``band_start``                  bit 3 raised at every band start            ``frames``, ``limits``
+``clear_ignores_bit3``          W1C leaves bit 3 alone                      ``registers``, ``ahb_reset``
+``clear_wins``                  W1C of bit 3 beats its event                ``frames``, ``workload``,
+                                                                            ``stalls`` (both), ``limits``,
+                                                                            ``errors``, ``core_reset``
+``enable_bit3_kept_in_reset``   IRQ_ENABLE[3] kept by an AHB reset          ``registers``, ``ahb_reset``
+``enable_write_bit3_lost``      IRQ_ENABLE writes leave bit 3 alone         ``errors``
+``event_without_update``        bit 3 set outside its update cycle          ``frames``, ``stalls`` (both),
+                                                                            ``limits``, ``errors``,
+                                                                            ``core_reset``
+``every_word``                  every word taken raises the event           ``frames``, ``ahb_reset``
+``irq_without_bit3``            ``irq`` ignores bit 3                       ``errors``
+``pending_kept_at_load``        a loaded bundle leaves the pending event    ``frames``, ``ahb_reset``
+``pending_lost``                a bundle carries only its own cycle's       ``errors``, ``core_reset``,
+                                event                                       ``axi_reset``, ``ahb_reset``
+``status_bit3_kept_in_reset``   STATUS[3] kept by an AHB reset              ``ahb_reset``
+==============================  ==========================================  ==============================
+
+Where the interface leaves the outcome free, the bench does not check it.
+An event that has not reached STATUS when ``core_rst_n`` falls, or that
+reaches the ``hclk`` side during an AHB reset or just before it, may be set
+after the release or lost. So bit 3 is not read right after a core reset
+near a frame start, nor right after an AHB reset within 32 cycles of the
+event. The cycle in which the first word is taken during an AXI reset is not
+checked either. ``registers`` gets no W1C sweep, since its case has one
+frame and its later checks need bit 3 set.
 
 What is not checked
 ===================
@@ -746,7 +845,7 @@ What is not checked
 - The order between a STATUS event and a W1C write of its bit, and between a
   vector read and the write of that vector. The interface document leaves
   the second order free, and the frozen bench has no way to time the first.
-  The release 1.3 bench checks it for FRAME_START alone.
+  The release 1.3 bench checks it for FRAME_START, in seven runs.
 - STATUS across an AHB reset in ``ahb_reset``. Events before the reset are
   lost with the register, so only RATIO and FRAME_COUNT are compared there.
 - The read addresses against the rows of the previous frame. A wrong address
@@ -758,6 +857,14 @@ What is not checked
 - AHB transfers whose address phase falls while ``hresetn`` is low. A master
   in reset issues IDLE, and the bench forces HREADY high then, which would
   let a transfer held for the release be replaced by the next address phase.
+- A VECTOR read that starts at the eighth ``hclk`` edge after
+  ``core_rst_n`` rises. The interface ends a read in ERROR within 8 cycles
+  of the release, and the RTL serves a read at that edge at some clock
+  phases, so ``resets`` checks the first seven edges only. The interface's
+  wording leaves that edge open.
+- ``bay_data`` in cycles without a transfer. The interface (*Streams*)
+  fixes the word only where valid and ready are high, so the bench compares
+  sites as they are taken.
 - The cycle of the first read address after a core reset. The interface lets
   it come while beats of the bursts from before the reset are still owed, so
   ``core_reset`` reports it and does not check it.

@@ -50,6 +50,7 @@ $(ECO)/5_3_eco.odb: $(ECO)/eco_metal.sum
 	@for attempt in 1 2 3; do \
 		BASE_BUILD=$(BUILD) BUILD=$(ECO) ECO_DIGEST=eco/release_1.2.digest /usr/bin/time -f "stage eco_metal %e s" \
 			$(OPENROAD) flow/eco_metal.tcl > $(ECO)/eco_metal.log 2>&1 && break; \
+		cp $(ECO)/eco_metal.log $(ECO)/eco_metal.attempt$$attempt.log; \
 		grep -q 'eco_metal retry' $(ECO)/eco_metal.log && [ $$attempt -lt 3 ] || { tail -n 30 $(ECO)/eco_metal.log; exit 1; }; \
 		grep 'eco_metal retry' $(ECO)/eco_metal.log; \
 	done

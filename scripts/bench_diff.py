@@ -92,8 +92,22 @@ def main():
         where = sorted(r for r, tasks in runs.items() if routine in tasks) or ['every run']
         checks[', '.join(where)].append((number, routine, text.strip()))
 
+    # New or changed task headers, which add stimulus as well as checks
+    added_set = set(added)
+    new_tasks = []
+    for index, line in enumerate(lines):
+        match = TASK.match(line)
+        if match and index + 1 in added_set:
+            name = match.group(1)
+            where = sorted(r for r, tasks in runs.items() if name in tasks) or ['no run']
+            new_tasks.append((name, ', '.join(where)))
+
     print(args.title or f'Checks added to {args.bench} since {args.base}')
-    print(f'{len(added)} lines added, {sum(len(v) for v in checks.values())} of them checks')
+    print(f'{len(added)} lines added, {sum(len(v) for v in checks.values())} of them checks, {len(new_tasks)} new or changed task headers')
+    print()
+    print('new or changed task headers and the runs that reach them')
+    for name, where in new_tasks:
+        print(f'  {name:32} {where}')
     for where in sorted(checks):
         print()
         print(f'runs: {where}')
