@@ -303,7 +303,7 @@ that decided something.
      - ``release_run24_run25.rst``
    * - run 26
      - ed7e6cd with the FRAME_START patch
-     - ECO stage, final and the new final layout check on a copy of run 25's build, ``flow-1.4`` branch; the base rerun from its ECO stage was killed for memory; ECO databases byte for byte run 25's
+     - ECO stage, final and the new final layout check on a copy of run 25's build at 8fdec56; the base rerun from its ECO stage was killed for memory; ECO databases byte for byte run 25's
      - n/a
      - n/a
      - n/a

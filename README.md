@@ -133,6 +133,29 @@ What stays open or weak:
 - The specification's port-register skew of 30 ps is met, but the sign-off
   limit that judges it is 5% of the period, 44.45 ps.
 
+## Release 1.4
+
+Release 1.4 strengthens the regression bench and changes nothing of the
+design. Its layouts are release 1.2's, signed off by `signoff/rmsc.toml`,
+and release 1.3's ECO on it, signed off by `signoff/rmsc-eco.toml`. The
+RTL, the model's function, the constraints, the flow's edits and both
+layouts stay as released, and make checks both layouts against committed
+digests, release 1.2's cells in `eco/release_1.2.digest` and release 1.3's
+cells, wires and vias in `eco/release_1.3.digest`.
+
+Release 1.3's bench missed the bars of the sign-off command's mutant draw
+at seeds 2, 4 and 6, and release 1.4's meets them at the default seed and
+at seeds 2 to 6 on both configurations (verification plan, *Mutants*).
+Most survivors are now caught by new stimulus or checks in the twelve
+existing runs, two needed a new frame or band in a case, and the rest are
+proved equivalent by our own proofs in `tests/equiv`, are allowed by the
+interface, or stand without a proof, each listed in the plan. The eleven
+faults planted in the FRAME_START logic are kept as fault tests (`make
+ci-frame-start`), and the release 1.3 bench now checks the event against
+W1C writes of its bit in six more runs and near each reset.
+`runs/bench_diff_1.4.txt` lists the checks added since release 1.3, by
+run, from `scripts/bench_diff.sh`.
+
 ## Release 1.3
 
 Release 1.3 adds the status event FRAME_START, bit 3 of STATUS and of
@@ -255,12 +278,15 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model's tests, `signoff run signoff/rmsc.toml --only
 lock,design,bench,coverage,mutants`, the same for release 1.3 on the
-patched sources with the patched model's tests (`make ci-eco`), the
-equivalence proofs of the read-back margin, count flag, tracker
-saturation and ratio load mutants, the flow from synthesis through global placement and scan stitching with the
-floorplan check and the spare plan's fault test, `signoff run --early` on the stitched
-database, and the four-state reset simulation. It passed on
-a fresh clone of commit fc082d5 with an empty HOME in 19 minutes.
+patched sources with the patched model's tests (`make ci-eco`), the eleven
+faults planted in the FRAME_START logic against the patched bench (`make
+ci-frame-start`), our equivalence proofs of the surviving mutants (`make
+ci-equiv`), the flow from synthesis through global placement and scan
+stitching with the floorplan check and the spare plan's fault test,
+`signoff run --early` on the stitched database, and the four-state reset
+simulation. It passed on a fresh clone of commit fc082d5 with an empty
+HOME in 19 minutes, before release 1.4 added the planted faults and four
+of the proofs.
 
 | target | what it builds |
 |---|---|
