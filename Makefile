@@ -156,6 +156,8 @@ ci-frame-start:
 ci-equiv:
 	bash tests/equiv/run.sh engine_margin
 	bash tests/equiv/run.sh read_counted
+	bash tests/equiv/run.sh short_read_any
+	bash tests/equiv/run.sh tile_read_write
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

@@ -21,6 +21,12 @@ patch=tests/equiv/$name.patch
 check=tests/equiv/$name.sv
 file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
 module=$(basename "$file" .sv)
+
+# A mutant in a wrapper whose readers take its output only in some cycles
+# is proved on the module that holds the wrapper, which its check is bound
+# into.
+bound=$(sed -n 's/^bind \([a-z0-9_]*\) .*/\1/p' "$check")
+module=${bound:-$module}
 for f in "$check" "tests/equiv/${module}_miter.sv"; do
   if [ ! -f "$f" ]; then
     echo "missing $f"
@@ -38,7 +44,9 @@ patch -s -d "$out/mutant" -p1 < "$patch"
 # Each copy is elaborated alone, since both define the same module names.
 # The RTL's own assertions are left out, and the gold copy carries the
 # invariants and the mutant check. Register arrays are mapped to flops, so
-# that both copies start from zeros like every other register.
+# that both copies start from zeros like every other register. The stripe
+# and tile macros use the proof's own model of the kit macro, whose words
+# stay an array for the induction and start from zeros too.
 for copy in gold mutant; do
   extra=""
   kept="select -assert-none t:\$check"
@@ -51,10 +59,11 @@ for copy in gold mutant; do
   fi
   rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
   TMPDIR=/tmp yosys -q -l "$out/$copy.log" -p "
-    read_slang $out/$copy/rtl/rmsc_pkg.sv $rtl tests/equiv/icg_model.v $extra --top $module
+    read_slang $out/$copy/rtl/rmsc_pkg.sv $rtl tests/equiv/icg_model.v tests/equiv/fakeram_256x64.sv $extra --top $module
     hierarchy -top $module
     proc
-    memory_map
+    memory_collect
+    memory_map t:\$mem_v2 c:*.u_macro.word %d
     flatten
     chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* %u %d
     $kept
@@ -68,6 +77,8 @@ done
 # which finds a mutant that changes them early, and the unbounded proof by
 # induction that the mutated expression never differs from the RTL's. The
 # sums in the pixel input are 16 bits at most, so Yices is safe here.
+# The bounded search runs on ABC, since Yices took minutes a step on the
+# two stripe buffers' macro arrays.
 cat > "$out/equiv.sby" <<SBY
 [tasks]
 ports
@@ -81,7 +92,8 @@ proof: depth 8
 multiclock on
 
 [engines]
-smtbmc yices
+ports: abc bmc3
+proof: smtbmc yices
 
 [script]
 read_rtlil gold.il
