@@ -278,7 +278,7 @@ job        what it shows
 =========  =====================================================================
 ``ports``  a miter of the RTL and the mutant, started from zeros and reset at
            the first edge, has the same value on every output for 12 cycles
-           (bounded, Yices), which finds a mutant that changes the ports
+           (bounded, ABC), which finds a mutant that changes the ports
            early
 ``proof``  by k-induction (8 solver steps, 4 cycles), nine invariants of the
            RTL hold in every reachable state, and with them the mutated issue
@@ -529,7 +529,7 @@ in the synchronizer and one to be captured, so FRAME_COUNT cannot change
 before the ninth edge. The cut quiet times change it at the sixth to
 eighth edge.
 
-Four kinds of survivor stand:
+Three kinds of survivor stand:
 
 - The retry in ``rmsc_cdc_vector`` (``core_state_reg[0]`` inverted in the
   hold of CORE_REQUEST) sends a vector read that meets a vector write back
@@ -548,16 +548,94 @@ Four kinds of survivor stand:
   engine's own HREADYOUT then, which is low, so it needs a transfer issued
   while ``hresetn`` is low, where an AHB-Lite master issues IDLE (see
   *What is not checked*).
-- ``rmsc_sram_256x64``: the read flag of the output register stuck at 1, or
-  set by writes too, in a stripe or tile macro wrapper. It changes the
-  output register only in cycles that no reader samples. A read in cycle
-  t loads the register at the end of cycle t+1 from the macro's output,
-  which then holds the read word in either case, and the window's edge
-  stage and the infill take the word at the end of cycle t+2. The next
-  access reaches the register one edge after that. So no output changes.
-  A proof like the one for the read-back margin could show it, with the
-  wrapper's output compared only in the cycles where the window or the
-  infill samples it.
+
+Macro output registers
+----------------------
+
+Three survivors of the draws are in ``rmsc_sram_256x64``, in the read
+flag (``read_pending``) of the wrapper's output register. In
+``u_stripe_buf.u_short_1`` the flag is stuck at 1 (``ce & ~we`` stuck
+at 1), and in ``u_axi_rd.g_tile[0].u_tile`` and ``g_tile[1].u_tile`` it
+is set by writes too (``~we`` stuck at 1). Both mutants load the output
+register in cycles in which the RTL holds it, but only in cycles that no
+reader samples. A read in cycle t loads the register at the end of cycle
+t+1, and the window's edge stage, the pixel input's read-back slots and the
+infill take the word at the end of cycle t+2. The mutated register also
+copies the macro's output after t+1, but that output still holds the read
+word until the next access, and the next access reaches the register one
+edge after the word was taken.
+
+So the wrapper's own ports do differ, and the proofs run on the module that
+holds the wrappers, with the data compared only in the cycles in which the
+readers take it. ``tests/equiv/run.sh`` proves a check on the module that
+the check is bound into, and reads ``tests/equiv/fakeram_256x64.sv``, the
+proofs' own model of the kit macro (written here, not a copy of a kit
+file). A write replaces the word and the model's output gives the old word,
+and the output holds while ``ce_in`` is low. The patch changes the
+wrapper's file, so every instance of the wrapper in the module is mutated
+at once, and each check shows the mutated register equal to the RTL's for
+every instance. The single mutated instance of a survivor is one case of
+that.
+
+=====================  ===================================  ===================  ==================================
+proof                  mutant                               module               what the check and miter show
+=====================  ===================================  ===================  ==================================
+``short_read_any``     ``read_pending <= 1'b1``             ``rmsc_stripe_buf``  the four macros' mutated registers
+                       (survivor in ``u_short_1``)                               equal the RTL's at the end of
+                                                                                 cycle t+2 after an edge read or a
+                                                                                 read-back in t
+``tile_read_write``    ``read_pending <= ce & 1'b1``        ``rmsc_axi_rd``      the two tile macros' mutated
+                       (survivors in ``g_tile[0]`` and                           registers equal the RTL's at the
+                       ``g_tile[1]``)                                            end of cycle t+2 after a read in t
+=====================  ===================================  ===================  ==================================
+
+The miters ``rmsc_stripe_buf_miter.sv`` and ``rmsc_axi_rd_miter.sv``
+compare the stalls, the tile flags and the AXI pins in every cycle, and
+the read data only in the cycle two after a read. The tile miter also
+models the infill's side of the tiles. The infill registers a read that it
+issues from a ready tile (``issue_read`` needs ``tile_usable``), so a read
+reaches ``rmsc_axi_rd`` only if its tile was ready in the cycle before. The
+tile proof needs one invariant, in ``rmsc_axi_rd_invariants.sv``: while a
+fetch is busy, its tile is not ready. A read therefore never meets a write
+on one tile macro, and the write flag of a read cycle is always 0. With
+the infill's side left out, the induction fails.
+
+The ``ports`` jobs of all four proofs run on ABC's bounded model check
+(``abc bmc3``). With Yices the stripe buffer's job took several minutes a
+step once the macro arrays were read, and we stopped it at step 11. The ``proof`` jobs still run on Yices, and no proof has a sum
+wider than 23 bits.
+
+===================  ================================  ===============  ===================================
+run                  ``ports``                         ``proof``        result
+===================  ================================  ===============  ===================================
+``short_read_any``   pass at 24 steps, 162 s           pass, 2 s        ``EQUIV PASS short_read_any``
+``tile_read_write``  pass at 24 steps, 37 s            pass, under 1 s  ``EQUIV PASS tile_read_write``
+``short_read_bad``   fails at step 7                   not run          ``EQUIV FAIL short_read_bad``
+``tile_read_bad``    pass at 24 steps                  fails            ``EQUIV FAIL tile_read_bad``
+``tile_read_bad``    fails at step 25 with 32 steps    not run          ``EQUIV FAIL tile_read_bad``
+``engine_margin``    pass at 24 steps, 4 s             pass             ``EQUIV PASS engine_margin``
+``read_counted``     pass at 24 steps, 94 s            pass             ``EQUIV PASS read_counted``
+``engine_empty``     fails at step 5                   not run          ``EQUIV FAIL engine_empty``
+===================  ================================  ===============  ===================================
+
+Both bad inputs load the register only after a write (``ce & we``), so a
+read word never reaches its reader. ``short_read_bad`` differs at the edge
+data in the first read that the ``ports`` job can reach. The tiles are
+ready only after a fetch or a failed start, so ``tile_read_bad``'s first
+difference comes at step 25, and ``EQUIV_PORT_STEPS=32 bash
+tests/equiv/run.sh tile_read_bad`` shows it. At the default 24 steps its
+``proof`` job fails the induction instead.
+
+The proofs assume how the readers sample the data, and we have checked that
+in the RTL but not proved it. The window loads its edge stage only through
+the gate that ``return_valid[1]`` opens, the pixel input loads a read-back
+slot only when ``readback_return_2`` is set, and the infill loads its tile
+words only when ``read_arriving`` is set, each two cycles after the read.
+Each of these gates is also forced on during a core reset, so the readers
+then load whatever the wrapper holds, which is stale data in the RTL as
+well. That matters only if a register loaded during a reset reaches an
+output before it is loaded again, the question left open above for the
+clock gates without their reset force.
 
 Release 1.3 bench
 =================
