@@ -160,6 +160,8 @@ ci-equiv:
 	bash tests/equiv/run.sh load_stage
 	bash tests/equiv/run.sh best_reset
 	bash tests/equiv/run.sh quad_reset
+	bash tests/equiv/run.sh short_read_any
+	bash tests/equiv/run.sh tile_read_write
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early
