@@ -405,8 +405,8 @@ confirm each catch.
      - caught, ``registers`` fails
    * - 2: 17, 4: 13, 6: 18
      - ``rmsc_sram_256x64``: the read flag of the output register stuck at 1 or set by writes (stripe buffer ``u_short_1``, tiles 0 and 1)
-     - none (changes no output, see below)
-     - stands, not proved
+     - proofs ``short_read_any`` (stripe buffer) and ``tile_read_write`` (tiles) of the words that the readers take
+     - proved equivalent where the readers sample, ``EQUIV PASS`` for both
    * - 3: 28
      - ``rmsc_cdc_vector``: ``core_state_reg[0]`` inverted in the hold of CORE_REQUEST
      - none, a vector read that meets a vector write is issued again two cycles later with the same word (interface, *Transfers*)
@@ -532,7 +532,12 @@ proof                             what it shows                                t
                                   reset
 ``quad_reset``                    no valid site differs when the infill's      5 s      ``quad_always``, the
                                   quad gate is not forced on in reset                       induction fails
-{SRAM_PROOF_ROWS}
+``short_read_any``                the stripe buffer's output registers equal   160 s    ``short_read_bad``, ``ports``
+                                  the RTL's two cycles after each read, when                fails at step 7
+                                  the window and the pixel input take them
+``tile_read_write``               the tile macros' output registers equal the  40 s     ``tile_read_bad``, the
+                                  RTL's two cycles after each read, when the                induction fails
+                                  infill takes them
 ================================  ===========================================  =======  ===============================
 
 The saturation of the tracker's normalized log is dead logic. The short
@@ -573,6 +578,26 @@ register from ``site_value`` while ``bay_valid`` is low, so ``bay_data`` may
 differ in cycles without a transfer, which the interface allows (*Streams*,
 a word transfers where valid and ready are high). We did not simulate that
 last step.
+
+The three read-flag mutants of the macro wrapper load its output register
+in cycles where the RTL holds it. A read in cycle t loads the register at
+the end of cycle t+1, and the window's edge stage, the pixel input's
+read-back slots and the infill take the word at the end of cycle t+2. The
+macro's output still holds the read word then, and the next access
+reaches the register one edge after the word was taken. The wrapper's own
+ports do differ, so the proofs run on the modules that hold the wrappers,
+with the read data compared only two cycles after a read and every other
+output in every cycle. ``run.sh`` reads ``tests/equiv/fakeram_256x64.sv``,
+the proofs' own model of the kit macro, written here, whose words stay an
+array for the induction. The tile proof models the infill's side (a read
+comes only from a tile that was ready in the cycle before) and needs one
+invariant, that a busy fetch's tile is not ready. That the readers take
+the word only at t+2 was read from the RTL (``return_valid[1]``,
+``readback_return_2`` and ``read_arriving``) and not proved. The readers'
+gates are forced on in a core reset, so they also load what the wrapper
+holds then, which is stale in the RTL too. The ``ports`` job of every
+proof runs on ABC's bounded model check, since Yices took minutes a step
+on the stripe buffer's macro arrays.
 
 Survivors without a proof
 -------------------------
@@ -674,7 +699,7 @@ job        what it shows
 =========  =====================================================================
 ``ports``  a miter of the RTL and the mutant, started from zeros and reset at
            the first edge, has the same value on every output for 12 cycles
-           (bounded, Yices), which finds a mutant that changes the ports
+           (bounded, ABC), which finds a mutant that changes the ports
            early
 ``proof``  by k-induction (8 solver steps, 4 cycles), nine invariants of the
            RTL hold in every reachable state, and with them the mutated issue
