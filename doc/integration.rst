@@ -525,3 +525,13 @@ OAI22x1 (LVT)       104             1                     103
 XOR2x1 (LVT)        104             0                     104
 AO22x1 (LVT)        104             1                     103
 ==================  ==============  ====================  ============
+
+Release 1.4
+===========
+
+Release 1.4 changes only the regression bench and its cases, so nothing in
+these notes changes. Its layouts are release 1.3's ECO and release 1.2's
+base, which make checks against committed digests before either is signed
+off, and the hand-off views that it builds are release 1.3's. The abstract
+LEF, the netlist and the register map are the same, and so is every figure
+above.

@@ -761,3 +761,10 @@ clock-pin slew                           55 ps at TT                            
 power on the workload                    6.0 and 23.0 mW, the goals of 1.2           5.05 and 22.73 mW
 equivalence                              final netlist equal to the patched RTL      21,996 registers proved
 =======================================  ==========================================  ==========================
+
+Release 1.4
+===========
+
+Release 1.4 changes no part of the design described here. It strengthens
+the bench and its cases (verification plan, *Mutants*), and signs off
+release 1.3's ECO and release 1.2's layout again, unchanged.

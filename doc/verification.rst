@@ -251,13 +251,14 @@ Draws by seed
 
 Each cell gives the mutants caught over all modules and in control logic.
 "Before" is release 1.3's bench (commit 744f9f9) and "after" is release
-1.4's (commit 15039fc, whose bench and cases the release keeps). The scores are the same on both
-configurations.
+1.4's (commit 15039fc, whose bench and cases the release keeps), and the
+default draw after the change is that of run 29, the release run of commit
+bf3571b. The scores are the same on both configurations.
 
 =======  ==========================  ==========================
 seed     before (all, control)       after (all, control)
 =======  ==========================  ==========================
-default  29 of 30, 19 of 20          the release run's draw
+default  29 of 30, 19 of 20          29 of 30, 19 of 20 (run 29)
 2        23 of 30, 17 of 20          27 of 30, 20 of 20
 3        27 of 30, 19 of 20          28 of 30, 20 of 20
 4        24 of 30, 15 of 20          27 of 30, 18 of 20

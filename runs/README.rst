@@ -321,3 +321,23 @@ that decided something.
      - n/a
      - 14,332
      - ``flow_run26_run27.rst``
+   * - run 28
+     - ed7e6cd with the FRAME_START patch
+     - ECO stage at bffd1d6 with ``eco/access_nets.txt`` empty, on a copy of run 25's base build; the first attempt listed ``register_config[84]``, make ran the stage again, and its database is run 25's byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 14,332
+     - ``release_run28_run29.rst``
+   * - run 29
+     - ed7e6cd with the FRAME_START patch
+     - make signoff --release from a clean clone of bf3571b, SIGNOFF PASS for release 1.2's layout and for the release 1.3 ECO, both digests unchanged
+     - +31.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 14,332
+     - ``release_run28_run29.rst``

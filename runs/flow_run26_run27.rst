@@ -131,3 +131,7 @@ What failed or went unchecked
 - The retry loop in ``flow/eco.mk`` writes each attempt over
   ``eco_metal.log``, so only the retry line of a failed attempt stays in
   make's output.
+
+Runs 28 and 29 have since closed the first two items. Run 28 ran the retry
+to its end, and run 29 rebuilt the base with both of its digests unchanged
+(``release_run28_run29.rst``).

@@ -21,16 +21,17 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **signed off** at its level as release 1.3, the metal-only
-ECO that adds the FRAME_START status event on release 1.2's base layers.
-Run 25 is its release run, one `make signoff SIGNOFF_FLAGS=--release` from
-a clean clone of commit fc082d5 beside the project into an empty build
-folder. It rebuilt release 1.2's layout with run 23's digest and signed it
-off again (SIGNOFF PASS, `signoff/rmsc.toml`), then built the ECO on it and
-signed that off (SIGNOFF PASS, `signoff/rmsc-eco.toml`), with no cell
-added, removed, moved or resized, no change on V5 to M9, equivalence with
-the patched RTL, the patched bench bit-exact and every project script
-passed (see *Release 1.3* and `runs/release_run24_run25.rst`).
+The design is **signed off** at its level as release 1.4, which keeps the
+layouts of release 1.3, the metal-only ECO that adds the FRAME_START status
+event, and of release 1.2 under it, and strengthens the regression bench.
+Run 29 is its release run, one `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of commit bf3571b beside the project into an empty build
+folder. It rebuilt release 1.2's layout with its digest of cells and run
+25's digest of wires, and signed it off again (SIGNOFF PASS,
+`signoff/rmsc.toml`), then built the ECO on it with release 1.3's digest of
+cells, wires and vias and signed that off (SIGNOFF PASS,
+`signoff/rmsc-eco.toml`). Every figure that the bench does not set equals
+run 25's (see *Release 1.4* and `runs/release_run28_run29.rst`).
 
 Release 1.2, which the table below describes, adds spare
 cells and decap to the base layers of release 1.1 at the same RTL,
@@ -50,7 +51,8 @@ die is 238.14 x 158.76 um (37,807 um2). A later RTL change needs a reason
 from a report, a review finding or a failing test.
 
 The figures below come from run 23 at commit 1adf753, with release 1.1's
-run 21 beside them. Release 1.3's are in *Release 1.3*. Power and IR drop rest on the fakerams' typical-only
+run 21 beside them. Release 1.3's are in *Release 1.3*, and release 1.4
+gives them again (*Release 1.4*). Power and IR drop rest on the fakerams' typical-only
 views and are estimates.
 
 | target | specification | measured, release 1.2 | release 1.1, run 21 | state |
@@ -89,27 +91,29 @@ no flat-timing script across a hierarchy.
 
 What stays open or weak:
 
-- Release 1.3: the mutant draw placed no mutant in the new logic, and the
-  eleven faults planted there in a scratch copy are not kept as
-  fault tests. The pending-event flop's scan link leaves its own leaf and
-  takes two spare buffers. The ECO stage's retry on a net that loses pin
-  access has not run in make (run 24's one net is listed in
-  `eco/access_nets.txt`), since run 27's three attempts with the list
-  empty were killed for memory in the router. The base layout has not been
-  rebuilt since `flow/eco_route.tcl` took its counts from
-  `flow/route_checks.tcl`, for the same reason, although the ECO layout
-  rebuilt on run 25's base gave release 1.3's digest exactly
-  (`runs/flow_run26_run27.rst`). Its standard-cell power is measured on the
+- Release 1.4: two survivors of the pixel input, the stage A clock gate
+  held open and bit 10 of the write gate's margin, have neither a test nor
+  a proof. The two clock gates without their reset force are proved only
+  for valid transfers, the infill's proof assumes how `rmsc_axi_rd` holds
+  its tile flags, and the macro wrappers' proofs assume from the RTL that
+  the readers take a word two cycles after its read. In `registers` and
+  `limits` the read-back now shows the vectors of the new band where it
+  showed those of an earlier one. A VECTOR read at the eighth `hclk` edge
+  after a core reset is not checked, since the interface's "within 8
+  cycles" leaves that edge open, and the FRAME_COUNT hold after a core
+  reset rests on the specification's quiet time (verification plan,
+  *Mutants* and *What is not checked*; `runs/release_run28_run29.rst`).
+- Release 1.3: the pending-event flop's scan link leaves its own leaf and
+  takes two spare buffers, and its standard-cell power is measured on the
   patched bench's workload, not release 1.2's
   (`runs/release_run24_run25.rst`, *What failed or went unchecked*).
-
 - The standard-cell power of 22.88 mW keeps only 0.12 mW below its goal of
   23.0 mW. Against release 1.1 it grew by 0.14 mW, mostly in hold buffers
   (7,546 against 6,700) and in a clock tree one level deeper. Both are
   traced in `runs/review_hold_tree.rst`: most of the new buffers sit on two
   infill paths whose capturing clock gates came out later, and the register
   tree hangs one level lower behind a longer delay chain. A base respin
-  would change them, which release 1.3 leaves alone.
+  would change them, which releases 1.3 and 1.4 leave alone.
 - The spare flops' clock pins are tied low, so they are on no scan chain
   and the shift simulation does not run through them. An ECO that uses one
   joins its clock pin to the nearest leaf and, if it must shift, its scan
@@ -123,10 +127,10 @@ What stays open or weak:
   stage now fails when its own hold after routing is under 8 ps.
 - `runs/signoff.csv` holds the figures of run 22, recorded before the fix of
   its clock skew. Run 23 lies within 2% of them.
-- One mutant of the control draw survives, the AXI port's stale-burst
-  count, since it only moves an ARVALID earlier, which the interface allows
-  (verification plan, *Mutants*). The read-back margin mutant survives the
-  command's draw but is proved equivalent by our own proof.
+- Survivors of the mutant draws that the interface allows stand, the AXI
+  port's stale-burst count among them, and those that our own proofs show
+  equivalent still count as survivors in the command's draw (verification
+  plan, *Mutants*).
 - Power and IR drop are estimates, since the fakeram macros have typical
   views only. Their 48.12 mW is left out of the power targets, since their
   Liberty charges every clock edge whatever the enable.
@@ -155,6 +159,28 @@ ci-frame-start`), and the release 1.3 bench now checks the event against
 W1C writes of its bit in six more runs and near each reset.
 `runs/bench_diff_1.4.txt` lists the checks added since release 1.3, by
 run, from `scripts/bench_diff.sh`.
+
+Release 1.4 is commit bf3571b, and run 29 is its release run (169
+minutes for both configurations). Its layouts and every figure that the
+bench does not set equal run 25's. Power and IR drop are estimates on the
+fakerams' typical-only views.
+
+| target | held to | release 1.4, run 29 | release 1.3, run 25 |
+|---|---|---|---|
+| base layout | release 1.2's cells | digest 0daed8f5, 227,184 cells; wires as run 25 (4347958c) | same |
+| ECO layout | release 1.3's cells, wires and vias | digest 0daed8f5 and 6350a3ca, checked by make | same, not checked by make |
+| sign-off | SIGNOFF PASS under the release bars | both configurations | same |
+| figures the bench does not set | equal to run 25's | 188 of 188 and 178 of 178 | n/a |
+| mutants at the default seed | 26 of 30, 14 of 20 | 29 of 30, 19 of 20, both configurations | same |
+| mutants at seeds 2 to 6 | 26 of 30, 14 of 20 | 27 to 30 and 18 to 20 (verification plan, *Mutants*) | 23 to 28 and 15 to 19, seeds 2, 4 and 6 missed |
+| coverage, frozen and patched bench | 99.5% and 99.3% | 99.55% and 99.33%; 99.74% and 99.46% | 99.55% and 99.33% for both |
+| twelve runs together | 40 s | 4.2 s and 7.8 s | 5.1 s and 3.8 s |
+| FRAME_START faults | each caught | 11 of 11 (`make ci-frame-start`) | caught once, not kept |
+| own equivalence proofs | each passes, each fails on a bad input | 8 pass, 11 bad inputs fail | 1 |
+| ECO standard-cell power | 23.0 mW | 22.732 mW on the patched workload | 22.732 mW |
+
+The routed layout of run 29 is in `runs/layout_run29.png`, and the record of
+runs 28 and 29 in `runs/release_run28_run29.rst`.
 
 ## Release 1.3
 
@@ -285,8 +311,10 @@ ci-equiv`), the flow from synthesis through global placement and scan
 stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
 simulation. It passed on a fresh clone of commit fc082d5 with an empty
-HOME in 19 minutes, before release 1.4 added the planted faults and four
-of the proofs.
+HOME in 19 minutes, before release 1.4 added the planted faults and seven
+of the proofs. On release 1.4 its parts ran one by one and passed (the
+function checks in run 29, `make ci-frame-start` and `make ci-equiv`), but
+`make ci` as a whole was not run before the release landed.
 
 | target | what it builds |
 |---|---|
