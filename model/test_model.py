@@ -194,6 +194,88 @@ def test_previous_frame_memory():
     assert model.mem16(512) == (256 * 97 + 61 + 500) & 0xFFFF
 
 
+# Status and interrupt
+
+def flat_band_words():
+    words = []
+    for r in range(4):
+        for exposure in (0, 1):
+            for w in range(128):
+                tag = model.expected_tag(exposure, r, w, 0, 0)
+                words.append(1000 | 1000 << 12 | tag << 24)
+    return words
+
+
+def test_frame_start_set_by_each_frame():
+    engine = model.Engine()
+    assert engine.final_status() == 0
+    engine.run_frame(config(), flat_band_words(), 0)
+    assert engine.final_status() == model.FRAME_START
+    engine.run_frame(config(), flat_band_words(), 1)
+    assert engine.final_status() == model.FRAME_START
+    assert engine.frame_count == 2
+
+
+def test_frame_start_beside_tag_error():
+    words = flat_band_words()
+    words[5] ^= 1 << 24
+    engine = model.Engine()
+    engine.run_frame(config(), words, 0)
+    assert engine.final_status() == model.FRAME_START | model.TAG_ERROR
+
+
+def test_frame_start_is_cleared_by_writing_one():
+    registers = model.StatusRegisters()
+    registers.step(events=model.FRAME_START | model.FRAME_DONE)
+    registers.step(clear=model.FRAME_DONE)
+    assert registers.read_status() == model.FRAME_START
+    registers.step(clear=model.FRAME_START)
+    assert registers.read_status() == 0
+
+
+def test_frame_start_event_wins_over_clear():
+    registers = model.StatusRegisters()
+    registers.step(events=model.FRAME_START, clear=model.FRAME_START)
+    assert registers.read_status() == model.FRAME_START
+
+    # the bit stays set against a clear of the same cycle, and a later clear takes it
+    registers.step(events=model.FRAME_START, clear=model.STATUS_BITS)
+    assert registers.read_status() == model.FRAME_START
+    registers.step(clear=model.FRAME_START)
+    assert registers.read_status() == 0
+
+
+def test_frame_start_enables_irq():
+    registers = model.StatusRegisters()
+    registers.step(events=model.FRAME_START)
+    assert registers.irq == 0
+    registers.step(irq_enable=model.FRAME_DONE | model.READ_ERROR | model.TAG_ERROR)
+    assert registers.irq == 0
+    registers.step(irq_enable=model.FRAME_START)
+    assert registers.irq == 1
+    registers.step(clear=model.FRAME_START)
+    assert registers.irq == 0
+
+
+def test_status_bits_above_frame_start_read_zero():
+    registers = model.StatusRegisters()
+    registers.step(events=0xFFFFFFFF, irq_enable=0xFFFFFFFF)
+    assert registers.read_status() == 0xF
+    assert registers.read_irq_enable() == 0xF
+    registers.step(clear=0xFFFFFFF0)
+    assert registers.read_status() == 0xF
+
+
+def test_ahb_reset_clears_frame_start_and_its_enable():
+    registers = model.StatusRegisters()
+    registers.step(events=model.FRAME_START, irq_enable=model.FRAME_START)
+    assert registers.irq == 1
+    registers.reset()
+    assert registers.read_status() == 0
+    assert registers.read_irq_enable() == 0
+    assert registers.irq == 0
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):

@@ -102,6 +102,7 @@ module rmsc
   logic        tag_error;
   logic        read_error;
   logic        frame_done;
+  logic        frame_start;
   logic [10:0] ratio;
   logic [15:0] frame_count;
 
@@ -147,6 +148,7 @@ module rmsc
     .tag_error     (tag_error),
     .read_error    (read_error),
     .frame_done    (frame_done),
+    .frame_start   (frame_start),
     .ratio         (ratio),
     .frame_count   (frame_count),
     .hclk          (hclk),
@@ -226,6 +228,7 @@ module rmsc
     .fetch            (fetch),
     .fetch_ready      (fetch_ready),
     .tag_error        (tag_error),
+    .frame_start      (frame_start),
     .ratio            (ratio)
   );
 

@@ -95,8 +95,8 @@ module rmsc_ahb_regs
   logic [11:0] sat_log_reg;
   logic [22:0] prev_base_reg;
   logic [22:0] prev_stride_reg;
-  logic [2:0]  status_reg;
-  logic [2:0]  irq_enable_reg;
+  logic [3:0]  status_reg;
+  logic [3:0]  irq_enable_reg;
 
   logic [2:0]  ctrl_next;
   logic [5:0]  bands_m1_next;
@@ -107,10 +107,10 @@ module rmsc_ahb_regs
   logic [11:0] sat_log_next;
   logic [22:0] prev_base_next;
   logic [22:0] prev_stride_next;
-  logic [2:0]  status_next;
-  logic [2:0]  irq_enable_next;
-  logic [2:0]  status_events;
-  logic [2:0]  status_clear;
+  logic [3:0]  status_next;
+  logic [3:0]  irq_enable_next;
+  logic [3:0]  status_events;
+  logic [3:0]  status_clear;
 
   logic        geometry_clock;
   logic        ratio_init_clock;
@@ -173,19 +173,19 @@ module rmsc_ahb_regs
   assign sat_log_next      = write_select_reg[MERGE] ? ahb_hwdata[27:16] : sat_log_reg;
   assign prev_base_next    = write_select_reg[PREV_BASE] ? ahb_hwdata[31:9] : prev_base_reg;
   assign prev_stride_next  = write_select_reg[PREV_STRIDE] ? ahb_hwdata[31:9] : prev_stride_reg;
-  assign irq_enable_next   = write_select_reg[IRQ_ENABLE] ? ahb_hwdata[2:0] : irq_enable_reg;
+  assign irq_enable_next   = write_select_reg[IRQ_ENABLE] ? ahb_hwdata[3:0] : irq_enable_reg;
 
   // An event in the cycle of a W1C write of its bit wins.
-  assign status_events = status_update ? {status.frame_done, status.read_error, status.tag_error} : 3'b000;
-  assign status_clear  = write_select_reg[STATUS] ? ahb_hwdata[2:0] : 3'b000;
+  assign status_events = status_update ? {status.frame_start, status.frame_done, status.read_error, status.tag_error} : 4'b0000;
+  assign status_clear  = write_select_reg[STATUS] ? ahb_hwdata[3:0] : 4'b0000;
   assign status_next   = (status_reg & ~status_clear) | status_events;
 
   // small registers
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       ctrl_reg       <= 3'd0;
-      status_reg     <= 3'd0;
-      irq_enable_reg <= 3'd0;
+      status_reg     <= 4'd0;
+      irq_enable_reg <= 4'd0;
       irq_reg        <= 1'b0;
     end else begin
       ctrl_reg       <= ctrl_next;
@@ -293,8 +293,8 @@ module rmsc_ahb_regs
       4'(MERGE):       read_value = {4'd0, sat_log_next, 4'd0, cost_shift_next, short_weight_next};
       4'(PREV_BASE):   read_value = {prev_base_next, 9'd0};
       4'(PREV_STRIDE): read_value = {prev_stride_next, 9'd0};
-      4'(STATUS):      read_value[2:0] = status_next;
-      4'(IRQ_ENABLE):  read_value[2:0] = irq_enable_next;
+      4'(STATUS):      read_value[3:0] = status_next;
+      4'(IRQ_ENABLE):  read_value[3:0] = irq_enable_next;
       4'(RATIO):       read_value[10:0] = status.ratio;
       4'(FRAME_COUNT): read_value[15:0] = status.frame_count;
       default:         read_value = 32'd0;

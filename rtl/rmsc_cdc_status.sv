@@ -11,6 +11,7 @@ module rmsc_cdc_status
   input  logic        tag_error,
   input  logic        read_error,
   input  logic        frame_done,
+  input  logic        frame_start,
   input  logic [10:0] ratio,
   input  logic [15:0] frame_count,
 
@@ -28,8 +29,8 @@ module rmsc_cdc_status
   logic       quiet;
   logic       load;
   logic       capture;
-  logic [2:0] new_events;
-  logic [2:0] pending_events_reg;
+  logic [3:0] new_events;
+  logic [3:0] pending_events_reg;
   logic       transfer_clock;
   logic       status_clock;
   status_t    transfer_reg;
@@ -69,13 +70,13 @@ module rmsc_cdc_status
   end
 
   // event collection
-  assign new_events = {tag_error, read_error, frame_done};
+  assign new_events = {frame_start, tag_error, read_error, frame_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_events_reg <= 3'b000;
+      pending_events_reg <= 4'b0000;
     end else if (load) begin
-      pending_events_reg <= 3'b000;
+      pending_events_reg <= 4'b0000;
     end else begin
       pending_events_reg <= pending_events_reg | new_events;
     end
@@ -91,6 +92,7 @@ module rmsc_cdc_status
   );
 
   always_ff @(posedge transfer_clock) begin
+    transfer_reg.frame_start <= pending_events_reg[3] | frame_start;
     transfer_reg.tag_error   <= pending_events_reg[2] | tag_error;
     transfer_reg.read_error  <= pending_events_reg[1] | read_error;
     transfer_reg.frame_done  <= pending_events_reg[0] | frame_done;
@@ -137,6 +139,7 @@ module rmsc_cdc_status
   end
 
   always_ff @(posedge status_clock) begin
+    status_reg.frame_start <= transfer_reg.frame_start;
     status_reg.tag_error  <= transfer_reg.tag_error;
     status_reg.read_error <= transfer_reg.read_error;
     status_reg.frame_done <= transfer_reg.frame_done;

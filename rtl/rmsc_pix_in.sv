@@ -49,6 +49,7 @@ module rmsc_pix_in
   input  logic                 fetch_ready,
 
   output logic                 tag_error,
+  output logic                 frame_start,
   output logic [10:0]          ratio
 );
 
@@ -200,6 +201,8 @@ module rmsc_pix_in
   end
 
   // Configuration capture at the frame's first word
+  assign frame_start = take_valid && take_at_first;
+
   rmsc_icg u_pending_gate (
     .clk_in      (clk),
     .enable      (take_valid && take_at_first),

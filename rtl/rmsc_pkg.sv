@@ -24,6 +24,7 @@ package rmsc_pkg;
 
   // Status crossing from core_clk to hclk
   typedef struct packed {
+    logic        frame_start;
     logic        tag_error;
     logic        read_error;
     logic        frame_done;
