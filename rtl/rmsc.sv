@@ -87,6 +87,8 @@ module rmsc
   // control and crossings
   config_t     register_config;
   config_t     live_config;
+  logic        config_pending;
+  logic        config_hold;
   status_t     status;
   logic        status_update;
   logic        vector_start;
@@ -138,6 +140,8 @@ module rmsc
     .clk             (core_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .capture_hold    (config_hold),
+    .capture_pending (config_pending),
     .live_config     (live_config)
   );
 
@@ -208,6 +212,8 @@ module rmsc
     .pix_data         (pix_data),
     .pix_ready        (pix_ready),
     .live_config      (live_config),
+    .config_pending   (config_pending),
+    .config_hold      (config_hold),
     .write_valid      (write_valid),
     .write_short      (write_short),
     .write_parity     (write_parity),
@@ -348,6 +354,7 @@ module rmsc
   rmsc_axi_rd u_axi_rd (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .aresetn             (aresetn),
     .axi_rst_n           (axi_rst_n),
     .scan_en             (scan_en),
     .fetch_valid         (fetch_valid),

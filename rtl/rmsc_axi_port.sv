@@ -1,10 +1,11 @@
 // The AXI port issues one 512-byte burst at a time for the fetch sequencer
 // and hands back the beats, taking at most one every two cycles. Only the
-// AXI reset clears it, so its count of owed beats survives a core reset.
-// Beats owed when the core reset ends are taken and dropped, and no new
-// burst is issued until they are gone.
+// AXI reset clears it, so it keeps taking beats through a core reset and
+// drops them. Beats still owed when the core reset ends are taken and
+// dropped too, and no new burst is issued until they are gone.
 module rmsc_axi_port (
   input  logic         clk,
+  input  logic         aresetn,
   input  logic         axi_rst_n,
   input  logic         rst_n,
 
@@ -26,6 +27,7 @@ module rmsc_axi_port (
   input  logic [1:0]   axi_rresp
 );
 
+  logic        address_valid;
   logic [22:0] burst_address;
   logic        burst_accepted;
   logic        response_valid;
@@ -39,17 +41,21 @@ module rmsc_axi_port (
   logic        stale_pending;
 
   // Read address channel
-  assign request_ready = axi_rst_n && rst_n && !axi_arvalid && !stale_pending && stale == 8'd0;
+  assign request_ready = axi_rst_n && rst_n && !address_valid && !stale_pending && stale == 8'd0;
 
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (request_valid && request_ready) begin
-      axi_arvalid <= 1'b1;
+      address_valid <= 1'b1;
     end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end
   end
+
+  // AXI wants ARVALID low from the moment ARESETn falls, so the raw reset
+  // gates it until the synchronized reset clears the register two edges later.
+  assign axi_arvalid = address_valid & aresetn;
 
   always_ff @(posedge clk) begin
     if (request_valid && request_ready) begin
@@ -64,7 +70,7 @@ module rmsc_axi_port (
     if (!axi_rst_n) begin
       burst_accepted <= 1'b0;
     end else begin
-      burst_accepted <= axi_arvalid && axi_arready;
+      burst_accepted <= address_valid && axi_arready;
     end
   end
 
@@ -72,7 +78,7 @@ module rmsc_axi_port (
   // Ready is high for one cycle in two, so the sequencer has a free cycle
   // for the second macro word of each beat.
   always_ff @(posedge clk) begin
-    if (!axi_rst_n || !rst_n) begin
+    if (!axi_rst_n) begin
       axi_rready <= 1'b0;
     end else begin
       axi_rready <= !axi_rready && owed != 8'd0;
@@ -127,7 +133,7 @@ module rmsc_axi_port (
   always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
       stale_pending <= 1'b0;
-    end else if (!rst_n && axi_arvalid) begin
+    end else if (!rst_n && address_valid) begin
       stale_pending <= 1'b1;
     end else if (burst_accepted) begin
       stale_pending <= 1'b0;

@@ -9,6 +9,7 @@ module rmsc_axi_rd
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         aresetn,
   input  logic         axi_rst_n,
   input  logic         scan_en,
 
@@ -74,6 +75,7 @@ module rmsc_axi_rd
   // AXI port proper
   rmsc_axi_port u_port (
     .clk             (clk),
+    .aresetn         (aresetn),
     .axi_rst_n       (axi_rst_n),
     .rst_n           (rst_n),
     .request_valid   (request_valid),

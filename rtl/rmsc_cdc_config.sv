@@ -2,7 +2,8 @@
 // register view into a transfer register and raises a request, and the core
 // side copies the bundle into its live copy and acknowledges. The four-phase
 // handshake repeats without pause, so a register write reaches the live copy
-// within about eight hclk cycles.
+// within about eight hclk cycles. The pixel input can hold a capture back
+// for the cycle in which it hands over a frame's first word.
 module rmsc_cdc_config
   import rmsc_pkg::*;
 (
@@ -13,6 +14,8 @@ module rmsc_cdc_config
   input  logic    clk,
   input  logic    rst_n,
   input  logic    scan_en,
+  input  logic    capture_hold,
+  output logic    capture_pending,
   output config_t live_config
 );
 
@@ -70,13 +73,17 @@ module rmsc_cdc_config
     .data_out (request_sync)
   );
 
-  assign capture = request_sync & ~acknowledge_reg;
+  // The acknowledge rises only with a capture. It is high in reset, so a
+  // request that waited through a core reset is acknowledged without a
+  // capture, and the first bundle taken after the reset is loaded after it.
+  assign capture_pending = request_sync & ~acknowledge_reg;
+  assign capture         = capture_pending & ~capture_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge_reg <= 1'b0;
+      acknowledge_reg <= 1'b1;
     end else begin
-      acknowledge_reg <= request_sync;
+      acknowledge_reg <= request_sync & (acknowledge_reg | ~capture_hold);
     end
   end
 

@@ -109,9 +109,11 @@ module rmsc_cdc_status
 
   assign capture = request_sync & ~acknowledge_reg;
 
+  // The acknowledge is high in reset, so a bundle that waited through an
+  // AHB reset is acknowledged without a capture.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
-      acknowledge_reg <= 1'b0;
+      acknowledge_reg <= 1'b1;
       update_reg      <= 1'b0;
     end else begin
       acknowledge_reg <= request_sync;

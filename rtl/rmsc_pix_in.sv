@@ -18,6 +18,8 @@ module rmsc_pix_in
   output logic                 pix_ready,
 
   input  config_t              live_config,
+  input  logic                 config_pending,
+  output logic                 config_hold,
 
   // Stripe macro writer
   output logic                 write_valid,
@@ -282,7 +284,13 @@ module rmsc_pix_in
   // word that may be taken at this edge as well. Near a frame end we cannot
   // tell yet whether that word closes the frame, so without ENABLE we hold
   // ready low as soon as the next frame's first word could follow.
-  assign frame_hold = !live_config.enable
+  // ENABLE is judged two cycles before the word is taken and the settings
+  // are captured with it, so both must come from one bundle. Ready stays low
+  // while the crossing has a bundle to deliver, and the crossing holds its
+  // capture while a first word may pass the pins.
+  assign config_hold = pix_ready && (take_valid ? take_at_last : take_at_first);
+
+  assign frame_hold = (!live_config.enable || config_pending)
                    && ((!take_valid && take_at_first)
                     || ((take_valid || pix_ready) && take_at_last)
                     || (take_valid && pix_ready && take_at_second_last));
