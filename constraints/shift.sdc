@@ -88,6 +88,10 @@ set_input_delay -clock core_clk 0 [get_ports {core_rst_n aresetn}]
 set_max_delay 300 -ignore_clock_latency -from [get_ports {core_rst_n aresetn}]
 # An asynchronous reset has no hold relation to the clock
 set_false_path -hold -from [get_ports {core_rst_n aresetn}]
+# aresetn also gates axi_arvalid at the pin, so that ARVALID falls with the
+# reset. A maximum delay still subtracts the port's output delay of 490, so
+# the bound of 790 leaves 300 for the wire and gate inside the block.
+set_max_delay 790 -ignore_clock_latency -from [get_ports aresetn] -to [get_ports axi_arvalid]
 set_input_delay -clock hclk 0 [get_ports hresetn]
 # Wire from hresetn to its first stage
 set_max_delay 300 -ignore_clock_latency -from [get_ports hresetn]
