@@ -517,6 +517,14 @@ on. A job that is undecided or runs past its time limit fails, and each
 proof was seen to fail on a bad input committed beside it. The read-back
 margin proof (*Read-back margin* below) was the first of them.
 
+Every other input of the module is free in every cycle and shared by both
+copies, unless an assumption below says otherwise. That includes the pixel
+input's ``config_pending`` and the read master's raw ``aresetn``, which is
+not tied to the synchronized ``axi_rst_n``. Both new outputs of the pixel
+input (``config_hold`` and ``frame_start``) are compared like the others.
+A patch must apply to the RTL with no offset or fuzz, or the proof fails,
+since an offset means that the RTL has moved under the mutant.
+
 ================================  ===========================================  =======  ===============================
 proof                             what it shows                                time     bad input, result
 ================================  ===========================================  =======  ===============================

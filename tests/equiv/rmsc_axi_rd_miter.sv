@@ -2,6 +2,7 @@
 // takes it
 module rmsc_axi_rd_miter (
   input logic         rst_n_next,
+  input logic         aresetn_next,
   input logic         axi_rst_n_next,
   input logic         fetch_valid_next,
   input logic [55:0]  fetch_next,
@@ -20,6 +21,8 @@ module rmsc_axi_rd_miter (
   // As for the pixel input: the clock toggles at every solver step, the free
   // inputs are taken at its rising edge, the first edge resets both copies
   // and scan shift is left out.
+  // The raw aresetn is left free of the synchronized axi_rst_n, which covers
+  // every order of the two that the reset synchronizer can give.
   logic clk = 1'b0;
 
   always @($global_clock) begin
@@ -28,6 +31,7 @@ module rmsc_axi_rd_miter (
 
   logic         started = 1'b0;
   logic         rst_n = 1'b0;
+  logic         aresetn = 1'b0;
   logic         axi_rst_n = 1'b0;
   logic         fetch_valid = 1'b0;
   logic [55:0]  fetch = '0;
@@ -44,6 +48,7 @@ module rmsc_axi_rd_miter (
   always @(posedge clk) begin
     started             <= 1'b1;
     rst_n               <= started && rst_n_next;
+    aresetn             <= aresetn_next;
     axi_rst_n           <= started && axi_rst_n_next;
     fetch_valid         <= fetch_valid_next;
     fetch               <= fetch_next;
@@ -78,6 +83,7 @@ module rmsc_axi_rd_miter (
   rmsc_axi_rd_gold gold (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .aresetn             (aresetn),
     .axi_rst_n           (axi_rst_n),
     .scan_en             (1'b0),
     .fetch_valid         (fetch_valid),
@@ -105,6 +111,7 @@ module rmsc_axi_rd_miter (
   rmsc_axi_rd_mutant mutant (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .aresetn             (aresetn),
     .axi_rst_n           (axi_rst_n),
     .scan_en             (1'b0),
     .fetch_valid         (fetch_valid),

@@ -40,7 +40,14 @@ rm -rf "$out"
 mkdir -p "$out/gold" "$out/mutant"
 cp -r rtl "$out/gold/"
 cp -r rtl "$out/mutant/"
-patch -s -d "$out/mutant" -p1 < "$patch"
+
+# An offset or fuzz means that the RTL has moved under the patch, so it
+# fails like a rejected hunk.
+if ! patch -d "$out/mutant" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch" > "$out/patch.log" 2>&1 \
+    || grep -qiE 'offset|fuzz|fail|reject|reversed|malformed' "$out/patch.log"; then
+  cat "$out/patch.log"
+  false
+fi
 
 # Elaboration
 # Each copy is elaborated alone, since both define the same module names.
