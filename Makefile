@@ -30,7 +30,7 @@ ORFS_REPORTS := $(FLOW_BUILD)/reports/asap7/rmsc/base
 RTL := $(shell python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(" ".join(os.path.join(os.path.dirname(sys.argv[1]), f) for f in d["files"]))' $(DESIGN_JSON))
 COMMON := flow/open.tcl flow/settings.tcl
 
-.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-eco ci-frame-start ci-equiv ci-physical ci-flow check-floorplan check-spares-faults clean FORCE
+.PHONY: all synth floorplan pdn scan place ci ci-model ci-function ci-frame-start ci-equiv ci-physical ci-flow check-floorplan check-spares-faults clean FORCE
 all: place
 
 # Content stamps
@@ -128,12 +128,12 @@ check-spares-faults: $(BUILD)/4_2_scan_chains.odb
 	tests/spares/run.sh
 
 # The checks that run on every landing: the model's own tests, the bench
-# with coverage and mutants on the RTL and on the RTL of release 1.3, the
-# faults planted in FRAME_START, the equivalence proofs of the mutants that
-# no test can catch, the flow through global placement with the early
-# sign-off of its constraints, and the four-state simulation.
+# with coverage and mutants, the faults planted in FRAME_START, the
+# equivalence proofs of the mutants that no test can catch, the flow through
+# global placement with the early sign-off of its constraints, and the
+# four-state simulation.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-eco ci-frame-start ci-equiv ci-physical
+	$(MAKE) --no-print-directory -j 2 ci-function ci-frame-start ci-equiv ci-physical
 
 ci-model:
 	python3 -m pytest -q model/test_model.py
@@ -141,15 +141,8 @@ ci-model:
 ci-function: ci-model
 	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
-# Release 1.3 (FRAME_START): the patched sources in a copy, the patched
-# model's tests, and the function checks of the release's configuration
-ci-eco:
-	bash eco/apply.sh build/rmsc-eco/src
-	python3 -m pytest -q build/rmsc-eco/src/model/test_model.py
-	signoff run signoff/rmsc-eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-eco
-
-# Each planted FRAME_START fault must fail the patched bench in the runs
-# that its patch names.
+# Each planted FRAME_START fault must fail the bench in the runs that its
+# patch names.
 ci-frame-start:
 	bash tests/frame_start/run.sh
 
@@ -170,5 +163,6 @@ ci-physical: ci-flow
 clean:
 	rm -rf $(BUILD) $(FLOW_BUILD)
 
+# flow/eco.mk, the release 1.3 ECO on release 1.2's layout, is not
+# included. It builds at commit bf3571b.
 -include flow/backend.mk
--include flow/eco.mk

@@ -124,19 +124,12 @@ $(BUILD)/clocks/%.txt: $(BUILD)/6_final.odb scripts/clock_report.tcl constraints
 	@grep -E '^(func|shift) .*(port_skew|pin_slew)' $@
 
 # Sign-off
-# Release 1.2's layout is signed off first and the release 1.3 ECO on it
-# after, one sign-off at a time. The command and the project's own checks
-# all run, and each target fails if any of them failed. A release run passes
-# SIGNOFF_FLAGS=--release, under which nothing may stay open.
+# The command and the project's own checks all run, and the target fails if
+# any of them failed. A release run passes SIGNOFF_FLAGS=--release, under
+# which nothing may stay open.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-base
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
 
-signoff-base: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing views tracker
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds timing views tracker
 	@status=0; \
 	signoff run signoff/rmsc.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/scan_shift.sh || status=1; \
@@ -194,7 +187,7 @@ PICTURE_RUN ?= $(BUILD) at $(shell git describe --always --dirty 2>/dev/null)
 .PHONY: picture
 picture: $(BUILD)/floorplan.png $(BUILD)/routed.png
 
-signoff-base: picture
+signoff: picture
 
 $(BUILD)/floorplan.png: $(BUILD)/6_final.odb flow/floorplan_image.tcl scripts/layout_image.py
 	@echo "stage picture floorplan"

@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.2's layout and the release 1.3 ECO share
+# Sign-off settings by mode, macro, port and crossing, with the power goals and fault tests
 
 [[mode]]
 name = "func"

@@ -303,10 +303,9 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model's tests, `signoff run signoff/rmsc.toml --only
-lock,design,bench,coverage,mutants`, the same for release 1.3 on the
-patched sources with the patched model's tests (`make ci-eco`), the eleven
-faults planted in the FRAME_START logic against the patched bench (`make
-ci-frame-start`), our equivalence proofs of the surviving mutants (`make
+lock,design,bench,coverage,mutants`, the eleven faults planted in the
+FRAME_START logic against the bench (`make ci-frame-start`), our
+equivalence proofs of the surviving mutants (`make
 ci-equiv`), the flow from synthesis through global placement and scan
 stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
@@ -327,12 +326,15 @@ function checks in run 29, `make ci-frame-start` and `make ci-equiv`), but
 | `make clocks` | insertion, port-register skew and clock-pin slew by mode and corner |
 | `make picture` | the floorplan by unit and the routed picture |
 | `make clock-power` | the clock trees by level, power by cell group and the hold buffers by the pin they protect, with the activity of the last sign-off run |
-| `make eco-sources eco-synth` | the release 1.3 sources in `build/rmsc-eco/src`, and their synthesis with the frozen settings |
-| `make eco-layout` | the ECO stage on release 1.2's final database, after its digest check |
-| `make eco-start-check`, `make eco-digest` | the digest check alone, and the committed digest written again from release 1.2's database |
-| `make eco-final-check`, `make eco-final-digest` | the ECO's final database against release 1.3's digest of cells, wires and vias, and that digest written again from it |
-| `make signoff-base`, `make signoff-eco` | sign-off of release 1.2's layout, and of the ECO with its final database, views, pictures, masks by layer and the project's checks |
-| `make signoff` | both sign-offs, one after the other; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | sign-off of the layout with the tracker report, views, pictures, clocks and the project's checks; `SIGNOFF_FLAGS=--release` for a release |
+
+The RTL, model, bench and cases now hold release 1.3's FRAME_START function
+directly, and one configuration, `signoff/rmsc.toml`, is built and signed
+off. Release 1.3's ECO on release 1.2's layout is no longer built. Its
+patches and scripts (`eco/`, `flow/eco.mk`, `flow/eco_metal.tcl` and the
+ECO's other stage scripts, `signoff/rmsc-eco.toml` and
+`tests/faults/eco_*.patch`) stay in the tree outside the build and CI, and
+they run at commit bf3571b.
 
 `build/` holds everything built and is not committed. Each stage reruns only
 when the content of its inputs changes.
