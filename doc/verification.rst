@@ -830,16 +830,18 @@ write and stayed set.
 Planted faults
 --------------
 
-The mutant draw on the patched RTL puts no mutant in the new logic, so we
-keep eleven faults planted there as patches of the patched tree in
-``tests/frame_start/``, and ``make ci-frame-start`` (part of ``make ci``)
-runs them. ``tests/frame_start/run.sh`` builds the patched tree and checks
-that the clean bench passes all twelve runs. It then builds the bench once
-for each fault and requires ``BENCH FAIL`` or a hang in each run that the
-patch names. A patch that does not apply or changes no RTL, a build that
-fails or a run without a verdict counts as a miss, and the script ends with
-``frame-start: PASS`` only when every fault is caught. A patch that changes
-only a comment gives ``comment_only: MISSED`` and ``frame-start: FAIL``.
+The mutant draw puts no mutant in the FRAME_START logic, so we keep eleven
+faults planted there as patches of the RTL in ``tests/frame_start/``, and
+``make ci-frame-start`` (part of ``make ci``) runs them.
+``tests/frame_start/run.sh`` copies the RTL, bench, cases and
+``design.json`` of the tree, builds the bench from that copy and checks
+that the clean bench passes every run of ``design.json``. It then builds
+the bench once for each fault and requires ``BENCH FAIL`` or a hang in each
+run that the patch names. A patch that does not apply with no offset or
+fuzz or changes no RTL, a build that fails or a run without a verdict
+counts as a miss, and the script ends with ``frame-start: PASS`` only when
+every fault is caught. A patch that changes only a comment gives
+``comment_only: MISSED`` and ``frame-start: FAIL``.
 
 ==============================  ==========================================  ==============================
 fault                           what it changes                             runs that must fail

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# FRAME_START fault tests on the patched bench of release 1.3
+# Planted FRAME_START faults against the bench
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -20,11 +20,12 @@ finish() {
   exit "$2"
 }
 
-# Patched tree
-if ! bash eco/apply.sh "$out/src" > "$out/apply.log" 2>&1; then
-  cat "$out/apply.log"
-  finish "FAIL, the patched tree does not build" 1
-fi
+# Copy of the sources
+# The clean bench and every fault build from one copy, so that an edit in
+# the tree while the script runs reaches none of them.
+mkdir -p "$out/src/tests"
+cp -R rtl tb design.json "$out/src/"
+cp -R tests/cases "$out/src/tests/"
 
 # The bench's sources in the order of design.json, with the RTL of the
 # folder given. The RTL is compiled at -O0, since one large initial block
@@ -32,14 +33,16 @@ fi
 build_bench() {
   local dir=$1
   local sources
-  sources=$(python3 - "$out/src/design.json" "$out/src/rtl" "$dir/rtl" <<'PYTHON'
+  sources=$(python3 - "$out/src" "$dir/rtl" <<'PYTHON'
 import json
+import os
 import sys
 
-path, clean, rtl = sys.argv[1:]
-design = json.load(open(path))
-files = [name.replace(clean, rtl, 1) for name in design["files"]]
-print(" ".join(files + design["bench"]["files"]))
+src, rtl = sys.argv[1:]
+design = json.load(open(os.path.join(src, "design.json")))
+files = [os.path.join(rtl, os.path.relpath(name, "rtl")) for name in design["files"]]
+bench = [os.path.join(src, name) for name in design["bench"]["files"]]
+print(" ".join(files + bench))
 PYTHON
   )
   verilator --cc --main --exe --timing --timescale 1ns/1ps \
@@ -47,7 +50,7 @@ PYTHON
     --x-initial unique --x-assign unique --threads 2 \
     --output-groups 4 --output-split-cfuncs 1000 \
     --Mdir "$dir/obj" --prefix Vbench --top-module rmsc_tb -o bench \
-    tests/frame_start/icg_cell.sv tb/models/*.sv $sources > "$dir/build.log" 2>&1 \
+    tests/frame_start/icg_cell.sv "$out/src"/tb/models/*.sv $sources > "$dir/build.log" 2>&1 \
     && make -s -C "$dir/obj" -f Vbench.mk -j 2 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> "$dir/build.log" 2>&1
 }
 
@@ -86,7 +89,14 @@ if ! build_bench "$out/clean"; then
   tail -n 20 "$out/clean/build.log"
   finish "FAIL, the clean bench does not build" 1
 fi
-runs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$out/src/design.json")
+runs=$(python3 - "$out/src/design.json" <<'PYTHON'
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+print(" ".join(",".join(word.lstrip("+") for word in entry.split()) for entry in design["bench"]["plusargs"]))
+PYTHON
+)
 for name in $runs; do
   while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
     wait -n || true
@@ -103,7 +113,7 @@ for name in $runs; do
   fi
 done
 if [ $clean_failed -ne 0 ]; then
-  finish "FAIL, the clean patched bench does not pass" 1
+  finish "FAIL, the clean bench does not pass" 1
 fi
 echo "clean bench: $(echo $runs | wc -w) runs pass"
 
