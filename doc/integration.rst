@@ -105,14 +105,18 @@ AHB-Lite       hclk         1.1 ns
 =============  ===========  ====================
 
 Every input and output is registered next to its pin, with three exceptions
-that the signed-off budgets already include. ``bay_ready`` and
-``axi_arready`` each pass one or two gates that choose whether the held
-output register reloads, so that a stream with registered valid and ready
-can still move one word a cycle. The AHB address phase is decoded straight
-from the pins into the response registers. ``axi_araddr[8:0]`` are always
-0, ``axi_arlen`` is always 31 and ``bay_data[23:22]`` are always 0. ARSIZE,
-ARBURST, ARID, ARLOCK, ARCACHE, ARPROT and ARQOS are not ports, so the top
-level drives their defaults.
+that the signed-off budgets already include and a fourth that release 1.5
+adds. ``bay_ready`` and ``axi_arready`` each pass one or two gates that
+choose whether the held output register reloads, so that a stream with
+registered valid and ready can still move one word a cycle. The AHB address
+phase is decoded straight from the pins into the response registers.
+``axi_arvalid`` passes one gate with the raw ``aresetn`` after its register,
+so that ARVALID falls as soon as ARESETn does. The constraints time the path
+from the ``aresetn`` pin to the ``axi_arvalid`` pin to 300 ps inside the
+block, and the top level sees it as a path between the two pins.
+``axi_araddr[8:0]`` are always 0, ``axi_arlen`` is always 31 and
+``bay_data[23:22]`` are always 0. ARSIZE, ARBURST, ARID, ARLOCK, ARCACHE,
+ARPROT and ARQOS are not ports, so the top level drives their defaults.
 
 Clocks
 ======
@@ -230,14 +234,22 @@ three. Two cases need care at the top level:
 
 - ``ahb_hready`` must be high in at least one ``hclk`` cycle while
   ``hresetn`` is low, because the address phase is captured without reset.
-- A VECTOR read that starts within 8 ``hclk`` cycles after ``core_rst_n``
-  rises ends with an ERROR response, so software waits that long before
-  reading the vectors.
+- A VECTOR read that starts within 7 ``hclk`` cycles after ``core_rst_n``
+  rises ends with an ERROR response, and one that starts 9 or more cycles
+  after the rise is served (interface, *Transfers*). Software leaves those
+  9 cycles before its first VECTOR read.
+
+After a core reset the first frame waits until the core holds a bundle of
+the registers that the ``hclk`` side loaded during or after the reset
+(interface, *Resets*). The registers keep their values through a core
+reset, so software need not write them again.
 
 Inside the block only the wire from each reset pin to its first
-synchronizer stage is timed, to 300 ps, so the reset inputs need no timing
-relation to the clocks at the top level. With ``scan_mode`` at 1 the
-synchronizers are held released and the resets have no effect.
+synchronizer stage is timed, to 300 ps, together with the path from
+``aresetn`` to ``axi_arvalid`` (see *Pins*), so the reset inputs need no
+timing relation to the clocks at the top level. With ``scan_mode`` at 1 the
+synchronizers are held released and the resets have no effect, apart from
+``aresetn``, which still holds ``axi_arvalid`` low.
 
 Supplies and IR drop
 ====================

@@ -8,12 +8,13 @@ behind the data are in *Ionian-RMSC remosaic engine: specification*.
 Ports
 =====
 
-Every input and output is registered next to its pin. The ready inputs
-``bay_ready`` and ``axi_arready`` and the AHB address phase pass through the
-handshake logic on their way, so each of them reaches a few registers, all
-within the port budgets below. Port budgets count from the mean clock
-arrival over all registers of the port's clock, and every register on a port
-path stays within 30 ps of it.
+Every input and output is registered next to its pin, and ``axi_arvalid``
+passes one more gate, with the raw ``aresetn``, after its register (see
+*Resets*). The ready inputs ``bay_ready`` and ``axi_arready`` and the AHB
+address phase pass through the handshake logic on their way, so each of them
+reaches a few registers, all within the port budgets below. Port budgets
+count from the mean clock arrival over all registers of the port's clock,
+and every register on a port path stays within 30 ps of it.
 
 =================  =====  =====  =========  ======  =====================================
 port               dir    width  clock      edge    use
@@ -64,9 +65,12 @@ Streams
 Both streams transfer on a ``core_clk`` edge where valid and ready are high.
 Valid never depends on ready, and once valid is high the word is held until
 it is taken. The engine may hold ``pix_ready`` low at any time: at a frame
-start until ``CTRL.ENABLE`` is 1, while a stripe macro word is still needed
-by the window, and during a core reset. ``bay_valid`` is low during a core
-reset, and output already in the block is dropped by the reset.
+start until ``CTRL.ENABLE`` is 1 in the core, at a frame start for a cycle or
+two while a new bundle of the registers reaches the core, while a stripe
+macro word is still needed by the window, and during a core reset. A frame
+always runs under the settings of the bundle whose ENABLE let its first word
+in. ``bay_valid`` is low during a core reset, and output already in the block
+is dropped by the reset.
 
 Registers
 =========
@@ -100,6 +104,11 @@ a frame, less one. ``MERGE`` resets to a short weight of 128, a cost shift of
 4 and a saturation log of 0xBC0 (about 3,600 linear). ``irq`` is high while
 ``STATUS & IRQ_ENABLE`` is not zero.
 
+RATIO follows the short sites that the pixel input has passed on to the
+tracker. While ``pix_ready`` is low, the input may hold up to four words
+that it has already taken, and RATIO does not include their short sites
+until it passes them on.
+
 ``FRAME_START`` is set when the pixel input takes the first word of a frame,
 which is the word at which that frame's configuration is captured. A driver
 that writes the next frame's registers while a frame runs can wait for it,
@@ -120,9 +129,14 @@ These accesses end with a two-cycle ERROR response and change nothing:
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not zero;
 - a write to ID, RATIO, FRAME_COUNT or a VECTOR;
 - a VECTOR read while the core domain is in reset, including a reset that
-  arrives while the read waits, and one that starts within 8 ``hclk``
+  arrives while the read waits, and one that starts within 7 ``hclk``
   cycles after ``core_rst_n`` rises, while the core side of the crossing
   waits out its quiet time.
+
+A VECTOR read that starts 9 or more ``hclk`` cycles after ``core_rst_n``
+rises is served. One that starts between 7 and 9 cycles after it may end
+either way, so software leaves 9 ``hclk`` cycles after the rise before its
+first VECTOR read.
 
 Requests that meet
 ==================
@@ -148,12 +162,20 @@ FRAME_START against the previous FRAME_DONE   either may be set first, or both i
 vector read against the write of that vector  either the old or the new word (order free)
 AXI error beat                                the band is a fallback band, READ_ERROR is
                                               set, the other beats are still taken
-aresetn while a band is fetched               that band is a fallback band; a band whose
-                                              fetch would start while the port is in reset
-                                              is a fallback band too
-core_rst_n with bursts outstanding            the port takes and drops the beats owed,
-                                              and issues nothing new until the core is out
-                                              of reset
+aresetn while a band is fetched               every band whose fetch is under way or would
+                                              start while the reset acts is a fallback
+                                              band and sets READ_ERROR (specification,
+                                              *Previous-frame fetch*). A reset while no
+                                              fetch runs or is due sets nothing
+core_rst_n with bursts outstanding            the port keeps taking the beats owed, one
+                                              every two cycles, during the reset and after
+                                              it, and drops them. Their responses set
+                                              nothing. It issues nothing new until the
+                                              core is out of reset
+core_rst_n against register writes            a frame after the reset starts only under a
+                                              bundle that the ``hclk`` side loaded during
+                                              or after the reset (see *Resets*). A bundle
+                                              loaded before it is never used
 hresetn during a vector read                  the read is dropped; the core finishes its
                                               side of the handshake alone
 core_rst_n near a frame start                 an event that has not reached STATUS when
@@ -163,7 +185,9 @@ core_rst_n near a frame start                 an event that has not reached STAT
 hresetn near a frame start                    STATUS and IRQ_ENABLE return to 0. An event
                                               that reaches the ``hclk`` side during the
                                               reset or just before it may be set after
-                                              the release or lost, like any STATUS event
+                                              the release or lost, like any STATUS event.
+                                              A status bundle that waits through the
+                                              reset is dropped with its events
 ============================================  ===========================================
 
 Resets
@@ -175,7 +199,34 @@ frame, the ratio is 0 and the band count starts again at 0. A transfer in the
 first cycle after any reset ends is served normally, apart from the VECTOR
 read just after a core reset named above.
 
+A core reset sets ENABLE to 0 in the core's copy of the registers. After
+``core_rst_n`` rises, the first frame's first word therefore waits with
+``pix_ready`` low until a bundle arrives that the ``hclk`` side loaded
+during or after the reset. At the rated clocks that bundle is in the core
+within **[FIGURE PENDING: hclk cycles from the rise of core_rst_n, measured
+in the bench]** ``hclk`` cycles after ``core_rst_n`` rises. When
+``CTRL.ENABLE`` is 1 in the registers, the frame then starts without a new
+write.
+
+RATIO and FRAME_COUNT keep the values of the last status bundle sent before
+a core reset until the first bundle after it, which the core loads 15 core
+cycles after its reset ends. That bundle carries a FRAME_COUNT of 0 and the
+ratio of its cycle, which is 0 unless the first frame after the reset has
+already loaded RATIO_INIT. After an AHB reset, RATIO and FRAME_COUNT read 0
+until the first status bundle that the core loads after the reset has
+crossed, and from then on they are at most 16 ``hclk`` cycles old.
+
+``axi_rready`` is cleared by the AXI reset only. ``axi_arvalid`` is low at
+every ``core_clk`` edge while ``aresetn`` is low, since the raw ``aresetn``
+gates it at the pin and the synchronized reset clears its register two edges
+later. The AXI rule that ARVALID, once high, stays high until ARREADY applies
+outside reset.
+
 The AHB address phase is captured without a reset (design review R4), so
 ``ahb_hready`` must be high in at least one ``hclk`` cycle while ``hresetn``
 is low, as any AHB-Lite master leaves it. Until then ``ahb_hreadyout`` may be
-unknown in simulation.
+unknown in simulation, and from then on it is high for the rest of the
+reset while the master issues IDLE. A transfer whose address phase is
+captured while the synchronized reset is still asserted waits with
+``ahb_hreadyout`` low and is served once that reset is released
+(specification, *Clocks, resets and modes*).

@@ -86,7 +86,12 @@ place it. The first word after a core reset is the first word of a frame.
 At the first word of every frame the engine waits, with ``pix_ready`` low,
 until ``CTRL.ENABLE`` is 1 in the core domain. When it takes that word it
 captures the whole configuration (see *Configuration capture*) and raises the
-status event ``FRAME_START``.
+status event ``FRAME_START``. ENABLE is judged two cycles before the word is
+taken, so the engine keeps a new bundle of the registers out of the core
+while a first word may pass the pins, and keeps ``pix_ready`` low while a new
+bundle is on its way in. It may therefore hold ``pix_ready`` low for a cycle
+or two at a frame's first word, and a frame always runs under the bundle
+whose ENABLE let it start.
 
 Log and exponent encoders
 =========================
@@ -286,7 +291,8 @@ Block vectors
 Each block's result is written to the 256x32 vector macro at address ``64
 (f mod 4) + j``, where ``f = B s + b`` is the band's index within its frame.
 The word holds the offset in bits 6:0 and the cost in bits 22:8, and zero
-elsewhere. Software reads it over AHB.
+elsewhere. A block's vector is in the memory before the block's first site
+appears on the Bayer output. Software reads it over AHB.
 
 Infill and remosaic
 ===================
@@ -363,6 +369,40 @@ is two macro words. The infill of a band waits until its fetch is complete.
 A beat whose ``RRESP`` is not OKAY marks the band as a fallback band and sets
 the status event ``READ_ERROR``. The rest of its beats are still taken.
 
+A band's fetch starts at the first edge at which three conditions hold
+together: the fetch is queued, its tile macro has been released by band
+``n - 2``, and the fetch of band ``n - 1`` has ended. When nothing stalls,
+each of them lies a fixed number of ``core_clk`` cycles from an event at the
+ports.
+
+=================================  =============================================
+condition                          at the ports
+=================================  =============================================
+the fetch is queued                5 cycles after the band's first word is
+                                   taken, later while the pixel input holds
+                                   that word in its buffer
+the tile is released               3 cycles before the first site of band
+                                   ``n - 2``'s last block is driven on
+                                   ``bay_data``, more while ``bay_ready`` is
+                                   low
+band ``n - 1``'s fetch has ended   3 cycles after its last beat is taken
+=================================  =============================================
+
+Without a reset the fetch drives its first read address one cycle after it
+starts, or later while the port still drops beats owed from before a core
+reset. The fetch is under way from the edge at which it starts to the second
+edge after its last beat is taken.
+
+The AXI reset acts on the fetch from the third ``core_clk`` edge that sees
+``aresetn`` low to the second edge after ``aresetn`` rises. Every band whose
+fetch is under way at one of those edges, or would start at one of them, is
+a fallback band and sets ``READ_ERROR``. A reset that cuts the fetch of band
+``n - 1`` ends it, so band ``n`` can start and fail in the same reset, and a
+reset of a few cycles makes at most two fallback bands. When no fetch is
+under way or due, the reset sets nothing. A beat that the port drops during or
+after a core reset (see *Clocks, resets and modes*) sets nothing either,
+whatever its ``RRESP``.
+
 Configuration capture
 =====================
 
@@ -374,7 +414,8 @@ with the frame's data, and each stage switches to the captured copy when the
 marker reaches it, so frames in flight at the same time never mix settings.
 A register write that ends at least 16 ``hclk`` cycles before a frame's first
 word is taken applies to that frame, and one that ends later applies to that
-frame or the next.
+frame or the next. The copy that a frame captures is the one whose ENABLE
+let its first word in (see *Input stream*).
 
 Status events (``TAG_ERROR``, ``READ_ERROR``, ``FRAME_DONE`` and
 ``FRAME_START``, see *Status events*), the current ratio and the frame count
@@ -385,6 +426,23 @@ rule alone leaves one case open: a side that is reset while its request is up
 but not yet seen could load a new bundle while the other side still captures
 the old one. So the hclk side loads nothing while its reset is asserted, and
 the core side waits 15 cycles after its reset before it loads a bundle.
+
+The receiving side of each crossing, the core for the configuration and
+``hclk`` for the status, holds its acknowledge high during its own reset and
+lowers it only once it sees the request low. A bundle whose request it still
+sees when it leaves reset is therefore acknowledged and never captured.
+
+A core reset sets ENABLE to 0 in the core's copy and leaves its other
+fields. After the reset a frame waits at its first word, with ``pix_ready``
+low, until a bundle with ENABLE 1 arrives that the ``hclk`` side loaded
+during or after the reset. A bundle loaded before the reset is never
+captured after it.
+The interface document (*Resets*) gives how soon that bundle arrives.
+
+After an AHB reset, RATIO and FRAME_COUNT therefore read 0 until the first
+status bundle that the core loads after the reset has been captured
+(interface, *Resets*). The bundle that waited through the reset is dropped
+with its events, which *Status events* allows.
 
 Status events
 =============
@@ -399,8 +457,8 @@ bit  event            raised when
 ===  ===============  ======================================================
 0    ``TAG_ERROR``    a taken input word's tag byte differs from the
                       expected one (*Input stream*)
-1    ``READ_ERROR``   a beat's ``RRESP`` is not OKAY, or the AXI port is
-                      reset during a band's fetch (*Previous-frame fetch*)
+1    ``READ_ERROR``   a beat's ``RRESP`` is not OKAY, or an AXI reset makes
+                      a band a fallback band (*Previous-frame fetch*)
 2    ``FRAME_DONE``   the output takes the last site of a frame
 3    ``FRAME_START``  the pixel input takes the first word of a frame
 ===  ===============  ======================================================
@@ -442,11 +500,23 @@ core_clk   core_clk   0.889 ns func, 10 ns shift  datapath, AXI port
 hclk       hclk       2.5 ns func, 10 ns shift    AHB slave, registers, irq
 =========  =========  ==========================  ========================
 
+In func each clock runs without stopping at the period in the table, with
+any phase between the two. The cycle counts of this document and of the
+interface document, such as the 16 ``hclk`` cycles of a configuration bundle
+and the 15-cycle quiet times after a core reset, hold there.
+
 The clocks are asynchronous. Each reset is active low and passes through a
 two-flop synchronizer in its clock for both assertion and release, so every
-flop resets synchronously at the same edge. Ready outputs are registered and
-cleared by that same synchronized reset, so they fall at the edge that resets
-the logic behind them. A clock gate is forced on while its domain is in reset.
+flop resets synchronously at the same edge. The handshake outputs of the
+streams and the AXI port are registered and cleared by the synchronized
+reset of the logic behind them, at the edge that resets it. The core reset
+clears ``pix_ready`` and ``bay_valid``, and the AXI reset clears
+``axi_rready`` and the register behind ``axi_arvalid``. ``axi_arvalid`` also
+passes one gate with the raw ``aresetn`` after its register, so it is low at
+every ``core_clk`` edge while ``aresetn`` is low, including the two edges
+before the synchronized reset clears the register. ``ahb_hreadyout`` is high
+during an AHB reset (see below). A clock gate is forced on while its domain
+is in reset.
 
 ============  ========  ==============================================  ==========
 reset         clock     what it clears                                  minimum
@@ -460,17 +530,22 @@ hresetn       hclk      the AHB slave and registers                     4 hclk
 The minimum is the two synchronizer stages, one edge for the synchronous
 reset and one cycle of margin.
 
-A core reset alone leaves the AXI port running. It stops issuing bursts and
-takes and drops the beats still owed. An AXI reset alone returns the port to
-idle with nothing owed. The core marks the band whose fetch was under way as
-a fallback band and sets ``READ_ERROR``. A band whose fetch would start while
-the port is in reset is a fallback band too, and fetching resumes with the
-next queued band after release. An AHB reset alone clears the registers
-to their reset values, and the core keeps its copy of the configuration until
-the next bundle arrives. The AHB address phase is captured even while the
-synchronized reset is asserted, and ``ahb_hreadyout`` stays low until it is
-released, so a transfer in the first cycle after ``hresetn`` rises is served.
-A vector read while the core is in reset ends with an ERROR response.
+A core reset alone leaves the AXI port running, since only the AXI reset
+clears ``axi_rready``. The port stops issuing bursts, and it keeps taking the
+beats still owed, one every two cycles, and drops them, during the reset and
+after it. An AXI reset alone returns the port to idle with nothing owed. The
+bands whose fetch it cuts or prevents are fallback bands and set
+``READ_ERROR`` (see *Previous-frame fetch*), and fetching resumes with the
+next queued band after release.
+
+An AHB reset alone clears the registers to their reset values, and the core
+keeps its copy of the configuration until the next bundle arrives.
+``ahb_hreadyout`` is high during the reset. The AHB address phase is
+captured even while the synchronized reset is asserted, which it still is at
+the first edges after ``hresetn`` rises. Such a transfer waits with
+``ahb_hreadyout`` low and is served once the synchronized reset is released,
+so a transfer in the first cycle after ``hresetn`` rises is served. A vector
+read while the core is in reset ends with an ERROR response.
 
 Modes are ``func`` and ``shift``. In shift, ``scan_mode`` and ``scan_en`` are
 1, both clocks run at 100 MHz, clock gates pass the clock through their test
@@ -647,6 +722,36 @@ A later RTL change needs a reason from a report, a review finding or a
 failing test, and the change and its reason are recorded in the run records.
 The floorplan stage stops if the netlist no longer fills the frozen core to
 within one point of 48%.
+
+The RTL has changed twice since the freeze, and the outline has not.
+Release 1.3 added ``FRAME_START`` (see *Release 1.3 ECO*). Release 1.5 holds
+that function in the RTL itself and mends five faults at the ports, each
+shown by a case that failed at the ports before the mend.
+
+==========================  ==================================================
+unit                        mend, and the case that failed before it
+==========================  ==================================================
+configuration crossing      a bundle that waited through a core reset is
+                            acknowledged and not captured. Before, a frame
+                            offered at the release ran with the ENABLE, base
+                            and geometry of before the reset, although every
+                            register had been written again during it.
+status crossing             a bundle that waited through an AHB reset is
+                            acknowledged and not captured. Before, FRAME_COUNT
+                            read the count of before the reset, where it must
+                            read 0.
+pixel input                 ENABLE is judged and the settings are captured
+                            from one bundle. Before, a bundle that arrived
+                            between the two started a frame under settings
+                            whose ENABLE was 0.
+AXI port, ``axi_rready``    only the AXI reset clears it. Before, a core reset
+                            held it low, so the beats owed waited on the
+                            fabric until the release.
+AXI port, ``axi_arvalid``   the raw ``aresetn`` gates it. Before, it stayed
+                            high for up to two edges after ``aresetn`` fell,
+                            where the AMBA AXI protocol specification
+                            (*Reset*) wants ARVALID low.
+==========================  ==================================================
 
 Release 1.3 ECO
 ===============

@@ -178,9 +178,17 @@ plusargs                       what it checks                                   
                                only its vectors show which tied offset won
 ``+test=errors``               case ``errors`` (wrong tags, one SLVERR) bit-exact,     second
                                STATUS with TAG_ERROR and READ_ERROR                    review 1
+**[RUNS PENDING]**             **[Five runs to be entered here]**, one for each mend
+                               of release 1.5 (specification, *RTL freeze*): the
+                               configuration crossing after a core reset, the status
+                               crossing after an AHB reset, ENABLE against the
+                               captured settings, ``axi_rready`` during a core reset
+                               and ``axi_arvalid`` while ``aresetn`` is low, each
+                               with the failure that it shows before the mend
 =============================  ======================================================  ==========
 
-We run ``stalls`` and ``resets`` with seeds 1 and 2, which makes twelve runs.
+We run ``stalls`` and ``resets`` with seeds 1 and 2, which makes twelve runs
+before the five runs of the mends.
 
 Throughput is measured in ``workload`` from the first site of band 4, where
 the specification's sustained part starts, to the last site of the case, as
@@ -641,9 +649,11 @@ Without its reset, the best select's ``vector_valid`` still falls in the
 second cycle of a core reset, since ``result_valid`` is reset. When the
 first reset edge finds a block's result ready, the mutant writes that
 block's vector, with the correct word, in the first cycle of the reset,
-where the RTL drops it. The interface (*Resets*) and the specification
-(*Block vectors*) fix neither the cycle in which a vector is written nor
-the last block whose vector a core reset lets through.
+where the RTL drops it. The specification (*Block vectors*) requires only
+that a block's vector is in the memory before the block's first output site
+appears, and neither it nor the interface (*Resets*) fixes the last block
+whose vector a core reset lets through. The block in question never sends
+an output site.
 
 The retry mutant of the vector crossing sends a VECTOR read that meets a
 vector write back to its idle state, and the read is issued again two core
@@ -883,11 +893,16 @@ What is not checked
 - AHB transfers whose address phase falls while ``hresetn`` is low. A master
   in reset issues IDLE, and the bench forces HREADY high then, which would
   let a transfer held for the release be replaced by the next address phase.
-- A VECTOR read that starts at the eighth ``hclk`` edge after
-  ``core_rst_n`` rises. The interface ends a read in ERROR within 8 cycles
-  of the release, and the RTL serves a read at that edge at some clock
-  phases, so ``resets`` checks the first seven edges only. The interface's
-  wording leaves that edge open.
+- VECTOR reads that start at the eighth to eleventh ``hclk`` edges after
+  ``core_rst_n`` rises. The interface ends a read in ERROR when it starts
+  within 7 cycles of the rise, serves it when it starts 9 or more cycles
+  after, and allows either outcome in between, which covers the eighth and
+  ninth edges. ``resets`` checks the first seven edges and the twelfth, and
+  the tenth and eleventh, which must be served, are not read.
+- The cycle in which a band's fetch starts. The specification
+  (*Previous-frame fetch*) places it from the ports, but ``axi_reset``
+  accepts one or two fallback bands after its AXI reset and does not
+  predict which.
 - ``bay_data`` in cycles without a transfer. The interface (*Streams*)
   fixes the word only where valid and ready are high, so the bench compares
   sites as they are taken.
