@@ -14,7 +14,9 @@ from run 23, the release run of release 1.2: one ``make signoff`` of commit
 folder, recorded in *Spare cells, decap and release 1.2, runs 22 and 23*.
 Every stage from synthesis to the views was built in that run, and every
 check of the sign-off command and of the project passed on it. The die is 238.14 x
-158.76 um, with the origin at its lower-left corner.
+158.76 um, with the origin at its lower-left corner. Release 1.5 is a new
+layout with the same outline and floorplan, and no figure here comes from it
+(see *Release 1.5*).
 
 Hand-off views
 ==============
@@ -381,10 +383,12 @@ and loads the ``scan_out`` pins there too.
 ECO capacity
 ============
 
-Release 1.2 puts spare cells and decoupling capacitance into the base
-layers, so that a late functional fix, in either clock domain and anywhere
-in the block, can be made by changing the metal layers alone. The plan and
-its derivation are in the specification, *Floorplan*, *ECO capacity*.
+Since release 1.2 the base layers carry spare cells and decoupling
+capacitance, so that a late functional fix, in either clock domain and
+anywhere in the block, can be made by changing the metal layers alone. The
+plan and its derivation are in the specification, *Floorplan*, *ECO
+capacity*. The figures below are release 1.2's. Release 1.5 places the same
+groups again on its new layout, and every spare is free there.
 
 Spare groups
 ------------
@@ -465,10 +469,12 @@ no view of the DECAP cells, so their leakage is not in the power figures.
 Release 1.3
 ===========
 
-Release 1.3 adds one status event, ``FRAME_START``, as a metal-only ECO on
+Release 1.3 added one status event, ``FRAME_START``, as a metal-only ECO on
 the base layers of release 1.2 (specification, *Status events* and
 *Release 1.3 ECO*). Every figure in the sections above is release 1.2's,
-from run 23. Release 1.3's come from its release run, run 25.
+from run 23. Release 1.3's come from its release run, run 25. The ECO's
+scripts and patches stay in ``eco/`` and build release 1.3 at commit
+bf3571b.
 
 Software sees two new bits, ``STATUS`` bit 3 ``FRAME_START`` (W1C) and
 ``IRQ_ENABLE`` bit 3 (RW, reset 0), which release 1.2 reads as zero
@@ -478,12 +484,13 @@ release 1.3, so a driver meant for both releases sets bit 3 only where it
 wants that interrupt. The ports, their budgets and every other register bit
 are those of release 1.2.
 
-In the layout, every cell of release 1.2 keeps its name, master, place and
-orientation, fill and decap included. The ECO changes wires and vias on M1
-to M5 and V1 to V4 only. The base layers and M6 to M9 keep release 1.2's
-masks, which the ECO's sign-off checks together with the pins, their order,
-the outline and the ports. A chip that already holds release 1.2's base
-layers therefore takes release 1.3 with new masks for M1 to M5 and V1 to V4.
+In release 1.3's layout, every cell of release 1.2 kept its name, master,
+place and orientation, fill and decap included. The ECO changed wires and
+vias on M1 to M5 and V1 to V4 only. The base layers and M6 to M9 kept
+release 1.2's masks, which the ECO's sign-off checked together with the
+pins, their order, the outline and the ports. A chip that already holds
+release 1.2's base layers therefore takes release 1.3 with new masks for M1
+to M5 and V1 to V4.
 
 ==========================  ============================================  ==================================
 view or figure              release 1.3 against release 1.2               run 25
@@ -504,22 +511,24 @@ clock insertion and skew    each used leaf a little slower                core_c
                                                                           SS, TT and FF
 ==========================  ============================================  ==================================
 
-The new registers keep their spare names in ``rmsc.v`` (``spare_G_sdfh_K``),
-so a top-level check that finds the status registers by their RTL names has
-to be told the spare names: ``spare_036_sdfh_0`` is the pending event,
-``spare_036_sdfh_1`` the bundle bit, ``spare_024_sdfh_0`` the captured bit,
-``spare_024_sdfh_1`` ``STATUS[3]`` and ``spare_102_sdfh_0``
-``IRQ_ENABLE[3]``. The insertion delays moved by 0.2 ps at most, so the
-balance targets under *Clocks* stand for release 1.3 as well.
+In release 1.3's ``rmsc.v`` the new registers kept their spare names
+(``spare_G_sdfh_K``), so a top-level check that finds the status registers
+by their RTL names has to be told the spare names: ``spare_036_sdfh_0`` is
+the pending event, ``spare_036_sdfh_1`` the bundle bit, ``spare_024_sdfh_0``
+the captured bit, ``spare_024_sdfh_1`` ``STATUS[3]`` and
+``spare_102_sdfh_0`` ``IRQ_ENABLE[3]``. The insertion delays moved by 0.2 ps
+at most, so the balance targets under *Clocks* stand for release 1.3 as
+well.
 
-The ECO uses five spare flops and 23 spare gates from the groups
+The ECO used five spare flops and 23 spare gates from the groups
 ``spare_000``, ``spare_024``, ``spare_036`` and ``spare_102``, nearest the
-status crossing, the register file and the pixel input. What it leaves for
-a later fix is in the table below. The 624 tie cells all stay in place, and
-only the inputs that the new logic uses leave their tie nets. In the
-register file's own group ``spare_102`` one flop, an AOI21, an AOI22, an
-AO22, two inverters, a NOR2, two buffers, an XOR2 and the clock gate stay
-free, and the crossings' group ``spare_103`` is untouched.
+status crossing, the register file and the pixel input. What it left in
+release 1.3's layout for a later fix is in the table below. The 624 tie
+cells all stayed in place, and only the inputs that the new logic uses left
+their tie nets. In the register file's own group ``spare_102`` one flop, an
+AOI21, an AOI22, an AO22, two inverters, a NOR2, two buffers, an XOR2 and
+the clock gate stayed free, and the crossings' group ``spare_103`` was
+untouched.
 
 ==================  ==============  ====================  ============
 cell                release 1.2     used in release 1.3   left
@@ -541,9 +550,29 @@ AO22x1 (LVT)        104             1                     103
 Release 1.4
 ===========
 
-Release 1.4 changes only the regression bench and its cases, so nothing in
-these notes changes. Its layouts are release 1.3's ECO and release 1.2's
-base, which make checks against committed digests before either is signed
-off, and the hand-off views that it builds are release 1.3's. The abstract
-LEF, the netlist and the register map are the same, and so is every figure
-above.
+Release 1.4 changed only the regression bench and its cases. Its layouts
+were release 1.3's ECO and release 1.2's base, each checked against a
+committed digest before it was signed off, and the hand-off views that it
+built were release 1.3's. The abstract LEF, the netlist, the register map and
+every figure above stayed as they were.
+
+Release 1.5
+===========
+
+Release 1.5 is one new layout, built from synthesis, of the RTL that holds
+``FRAME_START`` directly and mends five faults at the ports (specification,
+*RTL freeze* and *Release 1.5*). The outline, floorplan, spare plan and flow
+are those of release 1.2, and ``signoff/rmsc.toml`` alone signs it off.
+Since every base layer is new, a chip takes release 1.5 with a full mask
+set, and not as metal changes on release 1.2 or 1.3.
+
+The register map is release 1.3's. At the ports, release 1.5 differs from
+release 1.3 only around the resets and at a frame's first word: the first
+frame after a core reset waits for a bundle of the registers loaded during
+or after the reset, RATIO and FRAME_COUNT read 0 after an AHB reset until a
+new status bundle arrives, ``pix_ready`` may stay low for a cycle or two at
+a frame's first word, ``axi_rready`` keeps taking the beats owed through a
+core reset, and ``axi_arvalid`` falls with ``aresetn`` (interface, *Streams*
+and *Resets*). The status registers carry their RTL names in the netlist.
+The balance targets under *Clocks* are release 1.2's and may move with the
+new layout.

@@ -756,12 +756,12 @@ AXI port, ``axi_arvalid``   the raw ``aresetn`` gates it. Before, it stayed
 Release 1.3 ECO
 ===============
 
-Release 1.3 adds the status event ``FRAME_START`` and its enable, bit 3 of
+Release 1.3 added the status event ``FRAME_START`` and its enable, bit 3 of
 ``STATUS`` and of ``IRQ_ENABLE`` (see *Status events*). A driver that writes
 the next frame's registers while the current frame runs has to know when the
-current frame's configuration has been captured, and release 1.2 gives no
-sign of it. Nothing else changes. The ports, the pins, the timing budgets and
-the function of every other register bit are those of release 1.2.
+current frame's configuration has been captured, and release 1.2 gave no
+sign of it. Nothing else changed. The ports, the pins, the timing budgets
+and the function of every other register bit stayed those of release 1.2.
 
 In the RTL the pixel input raises the event from the condition that already
 enables its configuration capture, a taken word at the first position of a
@@ -784,63 +784,32 @@ captured bit        ``hclk``, gated by the capture       status crossing, hclk s
 Metal-only implementation
 -------------------------
 
-The base layers of release 1.2 are frozen, so the change is made as a chip
-in production would take it, in metal alone. Every cell of release 1.2 keeps
-its name, master, place and orientation, fill and decap included. Only wires
-and vias change, on M1 to M5 with V1 to V4, and M6 to M9 keep release 1.2's
-masks.
+Release 1.3 was built as a metal-only ECO on release 1.2's routed database,
+as a chip in production would take it. Every cell of release 1.2 kept its
+name, master, place and orientation, fill and decap included. Only wires and
+vias changed, on M1 to M5 with V1 to V4, and M6 to M9 kept release 1.2's
+masks. The frozen RTL and the base flow still built release 1.2, and the
+RTL, model, bench and cases of release 1.3 were patches in ``eco/`` that the
+ECO build applied to a copy.
 
-The frozen RTL, the base flow and the locked bench and cases stay as they
-are, so the base flow still rebuilds release 1.2's database and the block's
-sign-off configuration still signs off that layout. The RTL, model, bench
-and cases of release 1.3 are patches in ``eco/``, which the ECO build applies
-to a copy in ``build/rmsc-eco/src``.
+The ECO stage checked release 1.2's layout against a committed digest and
+mapped the new logic by hand onto five SDFHx1 and 23 gates of the four spare
+groups nearest the logic that it joins (see *ECO capacity*). It joined each
+used flop's clock pin to the nearest leaf net of its clock, behind the
+register's own clock gate where the RTL has one, and its scan pins to a
+chain of the same clock, and it routed only the nets that it touched. A hold
+fix had to use spare buffers too, and the scan link of the pending-event
+flop took two. A second digest held the final database to the released
+layout. The used spares kept their instance names, so the ECO's sign-off
+configuration named the new registers by them. That configuration had the
+same limits as release 1.2, froze the base layers, the pins and their
+order, the outline, the ports and the masks of M6 to M9, and allowed no cell
+to be added, removed, moved or resized.
 
-The ECO is a flow stage of its own on release 1.2's routed database, with
-its own build folder (``build/rmsc-eco``). It takes these steps.
-
-1. It compares a committed digest of every cell's name, master, place and
-   orientation, fill and decap included, with release 1.2's layout, and
-   stops on any difference.
-2. It maps the new logic by hand onto spare cells near the logic that it
-   joins, five SDFHx1 and 23 gates from four groups (see *ECO capacity*).
-   The scan flop has only an inverted output, so several of those gates are
-   inverters. A spare's input is cut from its tie net only where the new
-   logic uses it, and every unused spare stays tied.
-3. It joins each used spare flop's clock pin to the nearest leaf net of its
-   clock. Where the RTL gates the register, that leaf hangs on the same
-   clock gate, the load's gate for the bundle bit and the capture's gate for
-   the captured bit.
-4. It joins each used spare flop's scan pins into a chain of its own clock.
-   The ``core_clk`` flops join ``core_clk`` chains and the ``hclk`` flops
-   the ``hclk`` chain, and the scan shift simulation runs through them.
-5. It routes only the nets that it touched, on M1 to M5.
-
-Release 1.3's layout is kept in a second committed digest
-(``eco/release_1.3.digest``), of every cell as above and of every net's
-wires and vias, the supply nets included. Once the ECO's final database is
-built, make compares it with that digest and stops before the ECO's
-sign-off on any difference, so a later build can only sign off the layout
-that was released.
-
-All the new logic lies in the south-west corner, where the status
-crossing, the register file and the pixel input's frame-start term meet,
-and its longest net runs about 35 um from the register file down to read
-data bit 3. A hold fix on a new path has to use spare buffers too, since no
-cell may be added, and the scan link of the pending-event flop takes two. Each used
-leaf slows by about 1.5 ps (see *ECO capacity*), so port-register skew is
-measured again, since a leaf near the register file can also clock a port
-register such as the one behind ``irq``.
-
-A used spare keeps its instance name, so the new registers appear in the
-netlist as ``spare_G_sdfh_K`` and not under their RTL names. Every check
-that finds registers by name, such as the listing of the status crossing,
-has to name them in the ECO's sign-off configuration.
-
-That configuration includes the same locked limits as release 1.2. Its
-frozen items are the base layers, the pins, the pin order, the outline, the
-ports and the masks of M6 to M9, and its goals are zero cells added,
-removed, moved or resized.
+The ECO's patches, digests and scripts stay in the tree, outside the build:
+``eco/``, ``flow/eco.mk`` with the stage scripts that it names, and
+``signoff/rmsc-eco.toml``. They build and sign off release 1.3 at commit
+bf3571b.
 
 Results
 -------
@@ -870,6 +839,17 @@ equivalence                              final netlist equal to the patched RTL 
 Release 1.4
 ===========
 
-Release 1.4 changes no part of the design described here. It strengthens
-the bench and its cases (verification plan, *Mutants*), and signs off
-release 1.3's ECO and release 1.2's layout again, unchanged.
+Release 1.4 changed no part of the design. It strengthened the bench and its
+cases (verification plan, *Mutants*) and signed off release 1.3's ECO and
+release 1.2's layout again, unchanged, at commit bf3571b.
+
+Release 1.5
+===========
+
+Release 1.5 is one new layout, built from synthesis, of the RTL that holds
+release 1.3's function together with the mends listed under *RTL freeze*.
+The outline, floorplan, spare plan and flow are those of release 1.2, so the
+spare groups of *ECO capacity* are placed again and every one of them is
+free. The block's one sign-off configuration, ``signoff/rmsc.toml``, signs it
+off, and release 1.3's ECO is not built for it. No figure in this document
+comes from a layout of release 1.5.

@@ -84,10 +84,11 @@ the written value (design review R4).
 Runs
 ====
 
-Each run is one plusargs entry. The twelve runs together take 3.7 s of
-simulation on the sign-off command's build of the RTL, and 5.3 s with the
-release 1.3 bench on the patched RTL (figure ``rtl_simulation_s`` of
-``signoff run --only design,bench``, commit 15039fc). The limit is 40 s.
+Each run is one plusargs entry. At commit 15039fc the twelve runs of
+release 1.4 took 3.7 s of simulation on the frozen RTL and 5.3 s with
+release 1.3's bench, which the tree now holds, on the patched RTL (figure
+``rtl_simulation_s`` of ``signoff run --only design,bench``). The limit is
+40 s.
 
 =============================  ======================================================  ==========
 plusargs                       what it checks                                          findings
@@ -209,11 +210,11 @@ The engine holds no traffic after a core reset, so nothing but the input may
 move its timing at the ports. The end of ``core_reset`` tests this. It plays
 case ``resets`` eight times at full rate, each time after a core reset, with
 the first word offered 400 to 407 cycles after the reset, one cycle later at
-each start phase. Every phase must show the same latency from the first input
-word to the first output site and the same length for each band, and the run
-fails on any difference. On the RTL every phase gives a first site 1,133
-cycles after the first word and a second band of 1,177 cycles (``core_reset``
-run, which prints both figures).
+each start phase. Every phase must show the same latency from the first
+input word to the first output site and the same length for each band, and
+the run fails on any difference. On release 1.4's RTL every phase gave a
+first site 1,133 cycles after the first word and a second band of 1,177
+cycles (``core_reset`` run, which prints both figures).
 
 Case files
 ==========
@@ -245,14 +246,15 @@ Mutants
 
 The sign-off command draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw depends
-on a seed. We run the default draw and seeds 2 to 6 on both configurations,
-``signoff/rmsc.toml`` on the frozen RTL and bench and ``signoff/rmsc-eco.toml``
-on the patched ones, each with ``signoff run CONFIG --only mutants --seed N``.
-The two configurations draw the same mutants, since the patches leave the
-text of the old expressions alone, and none of the draws falls in the
-FRAME_START logic. Release 1.3's bench met the bars at the default seed only
-by margin, and missed them at seeds 2, 4 and 6. Release 1.4's bench answers
-every survivor of those draws.
+on a seed. For release 1.4 we ran the default draw and seeds 2 to 6 on both
+of its configurations, ``signoff/rmsc.toml`` on the frozen RTL and bench and
+``signoff/rmsc-eco.toml`` on the patched ones, each with ``signoff run
+CONFIG --only mutants --seed N``. The two configurations drew the same
+mutants, since the patches leave the text of the old expressions alone, and
+none of the draws fell in the FRAME_START logic. Release 1.3's bench met the
+bars at the default seed only by margin, and missed them at seeds 2, 4 and 6.
+Release 1.4's bench answers every survivor of those draws. The tables below
+are those draws, on the RTL before the mends of release 1.5.
 
 Draws by seed
 -------------
@@ -692,7 +694,7 @@ reaches the output, and it depends on the cycle in which the input starts.
 We applied the mutant by hand to a copy of the RTL and ran ``core_reset``.
 Start phases 0 to 3 gave the first site 1,133 cycles after the first word,
 and phases 4 to 7 gave 1,137, 1,136, 1,135 and 1,134 cycles, so the run ends
-in ``BENCH FAIL``. The RTL passes with 1,133 cycles at every phase.
+in ``BENCH FAIL``. The RTL passed with 1,133 cycles at every phase.
 
 Read-back margin
 ~~~~~~~~~~~~~~~~
@@ -738,32 +740,31 @@ Stale beats
 ~~~~~~~~~~~
 
 This mutant does change the ports. After a core reset that found a burst
-waiting for ARREADY, the RTL issues no new burst until that burst's 32
-beats have been taken and dropped, and the mutant issues the next one as
-soon as the held burst is accepted. The ``core_reset`` run prints the first
-read address after the reset: in cycle 1,745 with no beats of earlier bursts
-owed on the RTL, and in cycle 1,517 with 32 owed on the mutant. The beats
-return in order and the stale count still drops exactly those 32, so the
-output is bit-exact and even a little earlier. The interface document
-(*Requests that meet*, a core reset with bursts outstanding) only requires
-that nothing new is issued while the core is in reset, so both orders are
-correct and the bench has no rule to fail the mutant. It stays a survivor
-until the interface fixes the order, for example no new burst until the
-beats owed at the release have been taken, and the bench then checks it.
-A proof cannot stand in, since the ports differ.
+waiting for ARREADY, the RTL issues no new burst until that burst's 32 beats
+have been taken and dropped, and the mutant issues the next one as soon as
+the held burst is accepted. On release 1.4's RTL the ``core_reset`` run
+printed the first read address after the reset in cycle 1,745 with no beats
+of earlier bursts owed on the RTL, and in cycle 1,517 with 32 owed on the
+mutant. The beats return in order and the stale count still drops exactly
+those 32, so the output is bit-exact and even a little earlier. The
+interface document (*Requests that meet*, a core reset with bursts
+outstanding) only requires that nothing new is issued while the core is in
+reset, so both orders are correct and the bench has no rule to fail the
+mutant. It stays a survivor until the interface fixes the order, for example
+no new burst until the beats owed at the release have been taken, and the
+bench then checks it. A proof cannot stand in, since the ports differ.
 
 Release 1.3 bench
 =================
 
-Release 1.3 adds the FRAME_START bit (specification, *Status events*). The
-frozen bench and cases stay as they are, and the ECO build applies
-``eco/bench.patch``, ``eco/model.patch`` and ``eco/cases.patch`` to a copy
-under ``build/rmsc-eco/src``. The patched bench runs every check of the
-frozen bench and adds its own, in the twelve runs that already exist. Each
-run reads its cases from the patched copy through ``+cases``, and only the
-``final.hex`` files change, since the patched model sets bit 3 at every
-frame's first word. Release 1.4 regenerated both patches against its own
-bench and cases.
+Release 1.3 added the FRAME_START bit (specification, *Status events*).
+Through release 1.4 its bench, model and cases were patches in ``eco/``
+(``bench.patch``, ``model.patch`` and ``cases.patch``), which the ECO build
+applied to a copy, and they apply at commit bf3571b. The tree now holds them
+directly. The bench runs every check of the frozen bench and adds its own,
+in the twelve runs that already existed, and of the cases only the
+``final.hex`` files changed, since the model sets bit 3 at every frame's
+first word.
 
 =====================  ======================================================
 run                    checks added for FRAME_START in release 1.3
@@ -820,28 +821,29 @@ The margins come from the crossing. An event reaches STATUS within 16
 ``hclk`` cycles, the age of the status bundle, so an event from before a
 reset can still be set only while the last bundle is captured. We wait 16
 cycles after a core reset and 32 after an AHB reset, twice that age, before
-clearing bit 3 and requiring it to stay clear. After an AHB reset, the
-frame start that must set bit 3 comes well after the release: we reset the
-core and offer the first word 400 core cycles later, about 140 ``hclk``
-cycles. When the bench's own W1C write has cleared the last frame's bit
-after its event, the final STATUS is compared with ``final.hex`` less bit
-3. This happens in ``stalls``, ``limits`` and ``errors``. On the RTL, 12 of
-the 15 swept events met a W1C write, and 3 arrived in the cycle of the last
-write and stayed set.
+clearing bit 3 and requiring it to stay clear. After an AHB reset, the frame
+start that must set bit 3 comes well after the release: we reset the core
+and offer the first word 400 core cycles later, about 140 ``hclk`` cycles.
+When the bench's own W1C write has cleared the last frame's bit after its
+event, the final STATUS is compared with ``final.hex`` less bit 3. This
+happens in ``stalls``, ``limits`` and ``errors``. On release 1.4's RTL, 12
+of the 15 swept events met a W1C write, and 3 arrived in the cycle of the
+last write and stayed set.
 
 Planted faults
 --------------
 
-The mutant draw on the patched RTL puts no mutant in the new logic, so we
-keep eleven faults planted there as patches of the patched tree in
+The mutant draws of release 1.4 put no mutant in the FRAME_START logic, so
+we keep eleven faults planted there as patches of the RTL in
 ``tests/frame_start/``, and ``make ci-frame-start`` (part of ``make ci``)
-runs them. ``tests/frame_start/run.sh`` builds the patched tree and checks
-that the clean bench passes all twelve runs. It then builds the bench once
-for each fault and requires ``BENCH FAIL`` or a hang in each run that the
-patch names. A patch that does not apply or changes no RTL, a build that
-fails or a run without a verdict counts as a miss, and the script ends with
-``frame-start: PASS`` only when every fault is caught. A patch that changes
-only a comment gives ``comment_only: MISSED`` and ``frame-start: FAIL``.
+runs them. ``tests/frame_start/run.sh`` builds the bench on a copy of the
+tree and checks that the clean bench passes every run of the bench. It then
+builds the bench once for each fault and requires ``BENCH FAIL`` or a hang
+in each run that the patch names. A patch that does not apply or changes no
+RTL, a build that fails or a run without a verdict counts as a miss, and the
+script ends with ``frame-start: PASS`` only when every fault is caught. A
+patch that changes only a comment gives ``comment_only: MISSED`` and
+``frame-start: FAIL``.
 
 ==============================  ==========================================  ==============================
 fault                           what it changes                             runs that must fail
@@ -880,8 +882,8 @@ What is not checked
   assertion in the RTL, and the bench sees only its effect on the output.
 - The order between a STATUS event and a W1C write of its bit, and between a
   vector read and the write of that vector. The interface document leaves
-  the second order free, and the frozen bench has no way to time the first.
-  The release 1.3 bench checks it for FRAME_START, in seven runs.
+  the second order free, and the bench times the first only for
+  FRAME_START, in seven runs (*Release 1.3 bench*).
 - STATUS across an AHB reset in ``ahb_reset``. Events before the reset are
   lost with the register, so only RATIO and FRAME_COUNT are compared there.
 - The read addresses against the rows of the previous frame. A wrong address
