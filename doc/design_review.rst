@@ -54,7 +54,8 @@ First review
      - A NONSEQ write in the first cycle after ``hresetn`` rises is dropped
        by logic still in reset while HREADYOUT completes it with OKAY.
      - The address phase is captured regardless of the synchronized reset,
-       and HREADYOUT stays low until the release.
+       and a transfer captured while that reset is asserted is held with
+       HREADYOUT low until the release.
      - ``ahb_reset``, ``resets``
    * - R5
      - serious

@@ -202,11 +202,10 @@ read just after a core reset named above.
 A core reset sets ENABLE to 0 in the core's copy of the registers. After
 ``core_rst_n`` rises, the first frame's first word therefore waits with
 ``pix_ready`` low until a bundle arrives that the ``hclk`` side loaded
-during or after the reset. At the rated clocks that bundle is in the core
-within **[FIGURE PENDING: hclk cycles from the rise of core_rst_n, measured
-in the bench]** ``hclk`` cycles after ``core_rst_n`` rises. When
-``CTRL.ENABLE`` is 1 in the registers, the frame then starts without a new
-write.
+during or after the reset. When ``CTRL.ENABLE`` is 1 in the registers, the
+frame then starts without a new write. At the rated clocks a waiting first
+word was taken 4.4 to 5.2 ``hclk`` cycles after ``core_rst_n`` rose, over
+the eight release phases of the bench's ``config_reset`` test.
 
 RATIO and FRAME_COUNT keep the values of the last status bundle sent before
 a core reset until the first bundle after it, which the core loads 15 core

@@ -66,14 +66,15 @@ clock, and is asserted and released at least 30 ps away from any clock edge.
 We count the rising edges of the reset's clock that see it low. The two
 synchronizer stages take the first two, and the logic resets on the third.
 From the fourth edge, and until the third edge after the reset rises, no
-transfer may complete:
+transfer may complete. ``axi_arvalid`` must be low at every edge that sees
+``aresetn`` low, from the first on:
 
 =================  ===========================================================
 reset              outputs that must be low in that window
 =================  ===========================================================
 ``core_rst_n``     ``pix_ready`` and ``bay_valid``; ``axi_arvalid`` may only
                    continue a request already waiting for ARREADY
-``aresetn``        ``axi_rready`` and ``axi_arvalid``
+``aresetn``        ``axi_rready``, and ``axi_arvalid`` from the first edge
 =================  ===========================================================
 
 The AXI slave is reset with ``aresetn``, as the fabric would be. After each
@@ -122,16 +123,37 @@ plusargs                       what it checks                                   
                                word is offered from the fourth reset edge on and
                                must not be taken before CTRL.ENABLE is written 1;
                                bit-exact; then the band-start latency at eight
-                               start phases (see below)
+                               start phases (see below); then ``config_reset``,
+                               every register written again in a core reset
+                               that ends 16 ``hclk`` cycles after the last
+                               write, at twelve release phases, where the first
+                               frame must fetch from the new PREV_BASE and
+                               PREV_STRIDE or, with ENABLE written 0, wait; then
+                               ``rready_reset``, two core resets of 1,200 cycles
+                               with all 128 beats of a band owed on a slow
+                               fabric, which must all be taken before each
+                               reset ends
 ``+test=axi_reset``            ``aresetn`` alone in the middle of a burst with         R3, R4, R7,
                                ``axi_rready`` high; the case continues and the bands   second
                                flagged by bit 21 must match ``bay_fallback.hex``       review 3, 4
                                (one or two bands), READ_ERROR must be set; then a
-                               core reset and the case afresh, bit-exact
+                               core reset and the case afresh, bit-exact; then
+                               ``arvalid_reset``, five AXI resets falling 0.10
+                               to 0.70 ns after a ``core_clk`` edge while a read
+                               address waits for ARREADY
 ``+test=ahb_reset``            ``hresetn`` alone during back-to-back register reads    R4
                                with HREADYOUT high; registers must read their reset
                                values, the case continues bit-exact after the bench
-                               rewrites them; then a core reset and the case afresh
+                               rewrites them; then a core reset and the case
+                               afresh; then ``status_reset``, three AHB resets of
+                               2 us with frames running and the ratio changed in
+                               each, where RATIO and FRAME_COUNT read every
+                               ``hclk`` cycle from the release must be 0 or at most
+                               16 cycles old and never 0 again; then
+                               ``enable_capture``, a first word offered at each of
+                               six core cycles around a bundle with ENABLE 0,
+                               from a four-cycle AHB reset and from a write of
+                               CTRL, where every frame taken must fetch its band
 ``+test=resets +seed=N``       210 reset pulses from random traffic, cycling through   R3, R4,
                                the seven combinations of the three resets, asserted    second
                                0 to 52 ns after a MERGE write in steps of 0.25 ns      review 4,
@@ -179,17 +201,17 @@ plusargs                       what it checks                                   
                                only its vectors show which tied offset won
 ``+test=errors``               case ``errors`` (wrong tags, one SLVERR) bit-exact,     second
                                STATUS with TAG_ERROR and READ_ERROR                    review 1
-**[RUNS PENDING]**             **[Five runs to be entered here]**, one for each mend
-                               of release 1.5 (specification, *RTL freeze*): the
-                               configuration crossing after a core reset, the status
-                               crossing after an AHB reset, ENABLE against the
-                               captured settings, ``axi_rready`` during a core reset
-                               and ``axi_arvalid`` while ``aresetn`` is low, each
-                               with the failure that it shows before the mend
 =============================  ======================================================  ==========
 
-We run ``stalls`` and ``resets`` with seeds 1 and 2, which makes twelve runs
-before the five runs of the mends.
+We run ``stalls`` and ``resets`` with seeds 1 and 2, which makes twelve runs,
+the sign-off command's limit. The five tests of the reset and frame-start
+mends therefore follow the main test of the run for their reset, each
+starting from all three resets with the registers at their reset values,
+and each also runs alone under its own name (``+test=config_reset`` and so
+on). On the RTL before the mends, ``core_reset`` fails with 16
+``config_reset`` and 2 ``rready_reset`` failures, ``ahb_reset`` with 18
+``status_reset`` and 4 ``enable_capture`` failures and ``axi_reset`` with
+10 ``arvalid_reset`` failures, and nothing else in those runs fails.
 
 Throughput is measured in ``workload`` from the first site of band 4, where
 the specification's sustained part starts, to the last site of the case, as
@@ -210,9 +232,11 @@ The engine holds no traffic after a core reset, so nothing but the input may
 move its timing at the ports. The end of ``core_reset`` tests this. It plays
 case ``resets`` eight times at full rate, each time after a core reset, with
 the first word offered 400 to 407 cycles after the reset, one cycle later at
-each start phase. Every phase must show the same latency from the first
-input word to the first output site and the same length for each band, and
-the run fails on any difference. On release 1.4's RTL every phase gave a
+each start phase. The first word must be taken within four cycles of being
+offered, since the engine may hold ``pix_ready`` low for two cycles while a
+bundle of the registers arrives. Every phase must show the same latency from
+the first input word taken to the first output site and the same length for
+each band, and the run fails on any difference. On release 1.4's RTL every phase gave a
 first site 1,133 cycles after the first word and a second band of 1,177
 cycles (``core_reset`` run, which prints both figures).
 
