@@ -20,7 +20,7 @@ $(BUILD)/4_5_cts.odb: $(BUILD)/cts.sum
 # Routing
 $(BUILD)/global_route.sum: $(BUILD)/4_5_cts.odb flow/global_route.tcl constraints/func.sdc $(BACKEND)
 $(BUILD)/detail_route.sum: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/fill.tcl $(COMMON)
-$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_changes.tcl flow/eco_route.tcl flow/route_checks.tcl flow/fill.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND)
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb flow/eco.tcl flow/eco_changes.tcl flow/eco_route.tcl flow/eco_access_nets.txt flow/route_checks.tcl flow/fill.tcl constraints/func.sdc constraints/shift.sdc $(BACKEND)
 
 route: $(BUILD)/5_route.odb
 
@@ -47,7 +47,16 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(call eco_session,fast,func)
 	$(call eco_session,fast,shift)
 	$(call eco_session,slow,shift)
-	$(call stage,eco_route)
+	@echo "stage eco_route"
+	@rm -f $(BUILD)/eco_access_nets.txt
+	@# A route that finds a pin without an access point lists its net and stops; the next attempt routes that net from the start too.
+	@for attempt in 1 2 3; do \
+		/usr/bin/time -f "stage eco_route %e s" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log 2>&1 && break; \
+		cp $(BUILD)/eco_route.log $(BUILD)/eco_route.attempt$$attempt.log; \
+		grep -q 'eco_route retry' $(BUILD)/eco_route.log && [ $$attempt -lt 3 ] || { tail -n 30 $(BUILD)/eco_route.log; exit 1; }; \
+		grep 'eco_route retry' $(BUILD)/eco_route.log; \
+	done
+	@tail -n 1 $(BUILD)/eco_route.log
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.sum: $(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON)

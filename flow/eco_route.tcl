@@ -94,12 +94,56 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Nets that lose their pins' access points
+# The detailed router can stop on a pin of an untouched net next to a new
+# cell, which it then finds without an access point (DRT-1231). Such a net is
+# routed again from the start as well. The nets found so far are listed in
+# flow/eco_access_nets.txt; one found in this build is added to the build's
+# own list and the stage stops, so that make runs it again. A second router
+# call in the same session crashes the global router.
+set access_nets 0
+foreach path [list flow/eco_access_nets.txt $build/eco_access_nets.txt] {
+  if {![file exists $path]} continue
+  set file [open $path r]
+  foreach name [split [regsub -all -line {^#.*$} [read $file] {}]] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: no access net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr access_nets
+  }
+  close $file
+}
+puts "eco_route access nets routed again: $access_nets"
+
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route \
-  -output_drc $build/5_3_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc $build/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set file [open $build/eco_access_nets.txt a]
+    puts $file [$net getName]
+    close $file
+    error "eco_route retry: $pin has no access point, its net [$net getName] is listed for the next run"
+  }
+  error "eco_route: detailed route failed: $message"
+}
 
 set markers [marker_count $build/5_3_eco_drc.rpt]
 puts "eco_route drc_markers $markers"
