@@ -47,16 +47,22 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.sum
 	$(call eco_session,fast,func)
 	$(call eco_session,fast,shift)
 	$(call eco_session,slow,shift)
-	@echo "stage eco_route"
-	@rm -f $(BUILD)/eco_access_nets.txt
-	@# A route that finds a pin without an access point lists its net and stops; the next attempt routes that net from the start too.
-	@for attempt in 1 2 3; do \
-		/usr/bin/time -f "stage eco_route %e s" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_route.log 2>&1 && break; \
-		cp $(BUILD)/eco_route.log $(BUILD)/eco_route.attempt$$attempt.log; \
-		grep -q 'eco_route retry' $(BUILD)/eco_route.log && [ $$attempt -lt 3 ] || { tail -n 30 $(BUILD)/eco_route.log; exit 1; }; \
-		grep 'eco_route retry' $(BUILD)/eco_route.log; \
+	$(call eco_route_pass,route)
+	$(call eco_route_pass,fix)
+
+# A route that finds a pin without an access point lists its net and stops;
+# the next attempt routes that net from the start too.
+define eco_route_pass
+	@echo "stage eco_route $(1)"
+	@rm -f $(BUILD)/eco_$(1)_access_nets.txt
+	@for attempt in 1 2 3 4 5; do \
+		ECO_PASS=$(1) /usr/bin/time -f "stage eco_route $(1) %e s" $(OPENROAD) flow/eco_route.tcl > $(BUILD)/eco_$(1).log 2>&1 && break; \
+		cp $(BUILD)/eco_$(1).log $(BUILD)/eco_$(1).attempt$$attempt.log; \
+		grep -q 'eco_route retry' $(BUILD)/eco_$(1).log && [ $$attempt -lt 5 ] || { tail -n 30 $(BUILD)/eco_$(1).log; exit 1; }; \
+		grep 'eco_route retry' $(BUILD)/eco_$(1).log; \
 	done
-	@tail -n 1 $(BUILD)/eco_route.log
+	@tail -n 1 $(BUILD)/eco_$(1).log
+endef
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/final.sum: $(BUILD)/5_3_eco.odb flow/final.tcl $(COMMON)
