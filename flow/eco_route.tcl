@@ -51,24 +51,30 @@ proc time_round {} {
 # Endpoints for the fix pass
 # Each endpoint below the ECO's hold target at either corner gets one hold
 # buffer, unless its setup slack at SS could not absorb it.
+# A pin's own slack starts a new search, which frees the paths found, so
+# the endpoints are all collected before any pin is asked.
 proc list_fix_changes {} {
   set hold_target 8.5
   set setup_guard 60.0
-  set changes {}
+  set ends [dict create]
   foreach corner $::corners {
     foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
         -group_path_count 10000 -endpoint_path_count 1] {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      if {[lsearch -exact $changes "buffer $name 1"] >= 0} continue
-      set setup [get_property $pin slack_max]
-      if {$setup < $setup_guard} {
-        puts [format "eco_route fix_skipped %s hold_ps %.2f setup_ps %.1f" $name [get_property $path slack] $setup]
-        continue
-      }
-      puts [format "eco_route fix_listed %s %s hold_ps %.2f" $name $corner [get_property $path slack]]
-      lappend changes "buffer $name 1"
+      set name [get_full_name [get_property $path endpoint]]
+      if {[dict exists $ends $name]} continue
+      dict set ends $name [list $corner [get_property $path slack]]
     }
+  }
+  set changes {}
+  dict for {name found} $ends {
+    lassign $found corner slack
+    set setup [get_property [get_pins $name] slack_max]
+    if {$setup < $setup_guard} {
+      puts [format "eco_route fix_skipped %s %s hold_ps %.2f setup_ps %.1f" $name $corner $slack $setup]
+      continue
+    }
+    puts [format "eco_route fix_listed %s %s hold_ps %.2f" $name $corner $slack]
+    lappend changes "buffer $name 1"
   }
   write_eco_changes $::build/eco_fix_changes.txt $changes
   puts "eco_route fix_changes [llength $changes]"
