@@ -925,6 +925,16 @@ frame and its later checks need bit 3 set.
 What is not checked
 ===================
 
+- Parts of the five tests of the reset and frame-start mends.
+  ``enable_capture`` finds the cycle in which a bundle reaches the core by
+  repeating a trial from the same phase of both clocks, which recurs every
+  2,222.5 ns at the rated periods, so at other periods it may not find it.
+  ``status_reset`` checks RATIO only while the ratio is steady and allows
+  FRAME_COUNT four core cycles to follow the output port. ``config_reset``
+  checks the fetch addresses of the first frame and not its output data,
+  so a RATIO_LOAD, MERGE or GEOMETRY taken from an old bundle would not
+  show. ``rready_reset`` checks that every owed beat is taken before the
+  core reset ends, not when each is taken.
 - Nothing inside the design. The write gate of the stripe buffers (R1) is an
   assertion in the RTL, and the bench sees only its effect on the output.
 - The order between a STATUS event and a W1C write of its bit, and between a
