@@ -133,36 +133,31 @@ the external delays above, like skew. The timing models count from the
 clock pins, so their arcs already contain the block's own tree.
 
 The table gives the mean arrival and the worst distance of a port register
-from that mean, at each corner, from run 23's sign-off clocks check. The
-shift mode gave the same figures.
+from that mean, at each corner, from the sign-off clocks check of run 31,
+release 1.5's release run. The shift mode gave the same figures.
 
 =========  ======  ====================  ========================  ===============
-clock      corner  mean arrival, run 23  port-register skew,       sign-off limit
-                   (balance target)      run 23
+clock      corner  mean arrival, run 31  port-register skew,       sign-off limit
+                   (balance target)      run 31
 =========  ======  ====================  ========================  ===============
-core_clk   SS      398.3 ps              24.0 ps                   44.45 ps
-core_clk   TT      285.8 ps              16.0 ps                   44.45 ps
-core_clk   FF      223.7 ps              10.2 ps                   44.45 ps
-hclk       SS      159.4 ps              11.5 ps                   125 ps
-hclk       TT      113.6 ps              8.3 ps                    125 ps
-hclk       FF      87.5 ps               6.6 ps                    125 ps
+core_clk   SS      387.0 ps              29.7 ps                   44.45 ps
+core_clk   TT      278.4 ps              22.0 ps                   44.45 ps
+core_clk   FF      218.3 ps              16.6 ps                   44.45 ps
+hclk       SS      159.9 ps              16.9 ps                   125 ps
+hclk       TT      113.4 ps              12.3 ps                   125 ps
+hclk       FF      87.2 ps               9.8 ps                    125 ps
 =========  ======  ====================  ========================  ===============
 
 The sign-off limit is 5% of the functional period, and 500 ps in shift. The
 specification holds the port-register skew to 30 ps at every corner in both
-modes (*Budgets and sizes*), and run 23 meets that everywhere. The worst
-port register is the ``pix_ready`` register, clocked 24.0 ps after the mean
-at SS. A buffer ahead of best select's result gate delays that whole tree,
-to return skew to the block's worst setup paths, and the scan chains now
-begin and end on registers chosen after that buffer, so none of the winner
-registers is a port register. In release 1.1 the worst was
-``winner_offset[3]`` at 27.4 ps, and in release 1.0 an AXI read-data
-register at 22.3 ps. The setup and hold checks were made with each port
-register's real arrival.
+modes (*Budgets and sizes*), and run 31 meets that everywhere, with 0.3 ps
+to spare at SS. The worst port register is the pixel input's
+``pin_data[21]`` register, clocked 29.7 ps after the mean at SS. The setup
+and hold checks were made with each port register's real arrival.
 
-The project's own clock report of run 23, made with the flow's extraction,
+The project's own clock report of run 31, made with the flow's extraction,
 reads the mean arrival about 7% higher at every corner, for example
-426.5 ps against 398.3 ps for ``core_clk`` at SS. Its port-register skew is
+414.5 ps against 387.0 ps for ``core_clk`` at SS. Its port-register skew is
 within 1 ps of the sign-off figures. We take the sign-off figures as the
 balance target, since the port budgets were signed off against them.
 
@@ -574,5 +569,4 @@ new status bundle arrives, ``pix_ready`` may stay low for a cycle or two at
 a frame's first word, ``axi_rready`` keeps taking the beats owed through a
 core reset, and ``axi_arvalid`` falls with ``aresetn`` (interface, *Streams*
 and *Resets*). The status registers carry their RTL names in the netlist.
-The balance targets under *Clocks* are release 1.2's and may move with the
-new layout.
+The balance targets under *Clocks* are run 31's.

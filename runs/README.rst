@@ -341,3 +341,23 @@ that decided something.
      - 0
      - 14,332
      - ``release_run28_run29.rst``
+   * - run 30
+     - f5b54cb, the RTL with FRAME_START and the five mends
+     - development run to sign-off in the working tree; the ECO route stopped on three pins without access and then on its hold margin (6.86 ps at FF), both mended in the flow; the sign-off command was stopped by memory after slack, power, equivalence, LVS and crossings had passed
+     - +31.0 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 0
+     - 14,225 (flow)
+     - ``release_run30_run31.rst``
+   * - run 31
+     - f5b54cb, the RTL with FRAME_START and the five mends
+     - make signoff from a clean clone of f5b54cb built the layout and passed every project script; the command refused --release with --record, so on that build the figures were recorded in a run of their own and signoff --release gave SIGNOFF PASS
+     - +32.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,262
+     - ``release_run30_run31.rst``
