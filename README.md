@@ -30,7 +30,10 @@ spare plan, reserved M7 tracks, six clock reports), but the sign-off
 command refuses to record and release in one run. On that build we then
 recorded the figures in a run of their own and ran `signoff run
 signoff/rmsc.toml --release`, which gave SIGNOFF PASS with 30 checks passed
-and nothing open (`runs/release_run30_run31.rst`).
+and nothing open (`runs/release_run30_run31.rst`). Commit 3da0df0 adds
+run 31's recorded figures (`runs/signoff.csv`), which a release sign-off
+compares against, and its documents; nothing that the build reads changed
+after f5b54cb.
 
 Release 1.5 is a new layout of the RTL with release 1.3's FRAME_START
 function and the mends of five faults that tests at the block's ports found
@@ -334,9 +337,10 @@ stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
 simulation. On release 1.4 it passed in CI in 25 minutes. On release 1.5
 its parts ran one by one and passed (bench and coverage, the six mutant
-draws, `make ci-frame-start`, `make ci-equiv`, and the early run on run
-30's stitched database), but `make ci` as a whole was not run before the
-release landed.
+draws, `make ci-frame-start`, `make ci-equiv`, the model's tests, and on
+run 30's stitched database the early sign-off, the floorplan check, the
+spare plan's fault test and the four-state simulation), but `make ci` as a
+whole was not run before the release landed.
 
 | target | what it builds |
 |---|---|
