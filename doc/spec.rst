@@ -362,7 +362,8 @@ When the pixel input takes the first word of band ``n`` of a frame whose
 ``CTRL.PREV_ENABLE`` is 1, it queues a fetch of that band's four rows. The
 fetch writes tile macro ``n mod 2`` (same word layout as the stripe macros,
 with 16-bit sites: bits 15:0 site 4w, 31:16 site 4w+1 and so on) and may
-start once the infill has finished band ``n - 2``. It issues the four bursts
+start once the infill has finished band ``n - 2``, or at once where band
+``n - 2`` fetched nothing. It issues the four bursts
 in row order and accepts beats at up to one every two cycles, since each beat
 is two macro words. The infill of a band waits until its fetch is complete.
 
@@ -384,7 +385,10 @@ the fetch is queued                5 cycles after the band's first word is
 the tile is released               3 cycles before the first site of band
                                    ``n - 2``'s last block is driven on
                                    ``bay_data``, more while ``bay_ready`` is
-                                   low
+                                   low, and at once where band ``n - 2``
+                                   fetched nothing (its frame has
+                                   ``PREV_ENABLE`` 0, or ``n`` < 2 after a
+                                   core reset)
 band ``n - 1``'s fetch has ended   3 cycles after its last beat is taken
 =================================  =============================================
 
@@ -725,33 +729,25 @@ within one point of 48%.
 
 The RTL has changed twice since the freeze, and the outline has not.
 Release 1.3 added ``FRAME_START`` (see *Release 1.3 ECO*). Release 1.5 holds
-that function in the RTL itself and mends five faults at the ports, each
-shown by a case that failed at the ports before the mend.
+that function in the RTL itself and changes how four units behave around
+their resets and at a frame's first word. Each section named below gives
+that behaviour as the RTL has it now.
 
-==========================  ==================================================
-unit                        mend, and the case that failed before it
-==========================  ==================================================
-configuration crossing      a bundle that waited through a core reset is
-                            acknowledged and not captured. Before, a frame
-                            offered at the release ran with the ENABLE, base
-                            and geometry of before the reset, although every
-                            register had been written again during it.
-status crossing             a bundle that waited through an AHB reset is
-                            acknowledged and not captured. Before, FRAME_COUNT
-                            read the count of before the reset, where it must
-                            read 0.
-pixel input                 ENABLE is judged and the settings are captured
-                            from one bundle. Before, a bundle that arrived
-                            between the two started a frame under settings
-                            whose ENABLE was 0.
-AXI port, ``axi_rready``    only the AXI reset clears it. Before, a core reset
-                            held it low, so the beats owed waited on the
-                            fabric until the release.
-AXI port, ``axi_arvalid``   the raw ``aresetn`` gates it. Before, it stayed
-                            high for up to two edges after ``aresetn`` fell,
-                            where the AMBA AXI protocol specification
-                            (*Reset*) wants ARVALID low.
-==========================  ==================================================
+==========================  ==========================================  ===========================
+unit                        behaviour                                   section
+==========================  ==========================================  ===========================
+configuration crossing      the core side's acknowledge through a       *Configuration capture*
+                            core reset
+status crossing             the ``hclk`` side's acknowledge through an  *Configuration capture*
+                            AHB reset
+pixel input                 ENABLE and the captured settings from one   *Input stream*
+                            bundle
+AXI port                    ``axi_rready`` and ``axi_arvalid`` in the   *Clocks, resets and modes*
+                            resets
+==========================  ==========================================  ===========================
+
+The run record *Release 1.5, the mended RTL laid out anew* gives the faults
+that these changes mend and the tests that found them.
 
 Release 1.3 ECO
 ===============

@@ -38,16 +38,17 @@ after f5b54cb.
 Release 1.5 is a new layout of the RTL with release 1.3's FRAME_START
 function and the mends of five faults that tests at the block's ports found
 in every earlier release. The outline, floorplan, spare plan, flow and
-targets are release 1.2's. Each fault now has a test of its own in the
-bench, which fails on the RTL before the mends and passes after them:
+targets are release 1.2's. Each mend has a test of its own in the bench,
+and the run record (`runs/release_run30_run31.rst`) gives the fault that
+each test found before the mends:
 
-| fault before the mends | mend | test, in run |
+| unit | mend | test, in run |
 |---|---|---|
-| after a core reset, the configuration crossing delivered the bundle that waited through the reset | the core side's acknowledge is high in reset and rises only with a capture | `config_reset`, in `core_reset` |
-| after an AHB reset, the status crossing delivered the RATIO and FRAME_COUNT that waited through the reset | the `hclk` side's acknowledge does the same | `status_reset`, in `ahb_reset` |
-| a frame start judged ENABLE on one bundle and captured its settings from the next | `pix_ready` stays low while a bundle is due at a first word, and the crossing holds its capture while a first word may pass the pins | `enable_capture`, in `ahb_reset` |
-| a core reset held `axi_rready` low | only the AXI reset clears it | `rready_reset`, in `core_reset` |
-| `axi_arvalid` stayed high for up to two edges after `aresetn` fell | the raw `aresetn` gates it at the pin | `arvalid_reset`, in `axi_reset` |
+| configuration crossing | the core side's acknowledge is high in reset and rises only with a capture | `config_reset`, in `core_reset` |
+| status crossing | the `hclk` side's acknowledge does the same through an AHB reset | `status_reset`, in `ahb_reset` |
+| pixel input | `pix_ready` stays low while a bundle is due at a first word, and the crossing holds its capture while a first word may pass the pins | `enable_capture`, in `ahb_reset` |
+| AXI port | only the AXI reset clears `axi_rready` | `rready_reset`, in `core_reset` |
+| AXI port | the raw `aresetn` gates `axi_arvalid` at the pin | `arvalid_reset`, in `axi_reset` |
 
 The figures below come from run 31 at commit f5b54cb, with release 1.2's
 run 23 beside them. Power and IR drop rest on the fakerams' typical-only
