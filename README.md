@@ -336,12 +336,9 @@ equivalence proofs of the surviving mutants (`make
 ci-equiv`), the flow from synthesis through global placement and scan
 stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
-simulation. On release 1.4 it passed in CI in 25 minutes. On release 1.5
-its parts ran one by one and passed (bench and coverage, the six mutant
-draws, `make ci-frame-start`, `make ci-equiv`, the model's tests, and on
-run 30's stitched database the early sign-off, the floorplan check, the
-spare plan's fault test and the four-state simulation), but `make ci` as a
-whole was not run before the release landed.
+simulation. On release 1.5 it passed in CI at commit 24f2d2e in 31
+minutes, and again at commit eab3414 from a clean clone with an empty HOME,
+8 threads, in 31 minutes.
 
 | target | what it builds |
 |---|---|
