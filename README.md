@@ -131,12 +131,23 @@ What stays open or weak:
   specification's 30 ps (release 1.2 had 24.0 ps), on
   `u_pix_in/pin_data[21]`, so it keeps almost no margin. The sign-off limit
   that judges it is 5% of the period, 44.45 ps, which is looser than the
-  specification.
+  specification. The tree stage's log of run 31 shows the cause. The port
+  balance gave that register, alone on its leaf at +21.2 ps, a buffer one
+  level up that moved it only to +21.1 ps, then hung buffers for four other
+  late leaves on `clknet_3_2_0_core_clk_regs`, the net that feeds its
+  leaf's driver, and ended with it at +24.9 ps; the balance makes one pass
+  and does not look again. On run 31's tree database with placement
+  estimates, taking those four buffers out moves the register from +22.4
+  to +18.9 ps, so their load on that net accounts for 3.5 ps
+  (`scripts/port_balance_trace.tcl`, run in openroad with BUILD set to
+  run 31's build folder). Routing added
+  the rest. A second balance pass over the port registers would catch it;
+  it is not in the flow, since it would change the layout.
 
 ## Release 1.5
 
 Release 1.5 changes the RTL for the first time since the freeze, for the
-five faults in the table above, and lays it out anew from synthesis. Its
+five mends in the table above, and lays it out anew from synthesis. Its
 RTL, model, bench and cases hold release 1.3's FRAME_START function
 directly, so one configuration, `signoff/rmsc.toml`, is built and signed
 off. Release 1.3's metal-only ECO on release 1.2's layout is no longer
