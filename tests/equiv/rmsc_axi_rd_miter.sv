@@ -137,7 +137,9 @@ module rmsc_axi_rd_miter (
   );
 
   // The infill takes the read data at the end of the second cycle after the
-  // read and at no other time, so the data is compared only then.
+  // read and at no other time, so the data is compared only then. With
+  // VALID_FETCH, fetch_ready is compared only while fetch_valid is high,
+  // which is when the pixel input takes it.
   logic [1:0]       read_delay = 2'b00;
   logic [WIDTH-1:0] compared;
 
@@ -145,7 +147,12 @@ module rmsc_axi_rd_miter (
     read_delay <= {read_delay[0], tile_read_valid};
   end
 
-  assign compared = read_delay[1] ? '1 : ~(WIDTH'({64{1'b1}}) << 5);
+  always @* begin
+    compared = read_delay[1] ? '1 : ~(WIDTH'({64{1'b1}}) << 5);
+`ifdef VALID_FETCH
+    compared[0] = fetch_valid;
+`endif
+  end
 
 `ifndef SINGLE
   always @* begin

@@ -10,7 +10,9 @@ module rmsc_pix_in_miter (
   input logic         readback_stall_next,
   input logic [15:0]  read_column_next,
   input logic         band_info_ready_next,
-  input logic         fetch_ready_next
+  input logic         fetch_ready_next,
+  input logic         mutant_band_info_ready_next,
+  input logic         mutant_fetch_ready_next
 );
 
   // Clock and inputs
@@ -36,6 +38,8 @@ module rmsc_pix_in_miter (
   logic [15:0] read_column = '0;
   logic        band_info_ready = 1'b0;
   logic        fetch_ready = 1'b0;
+  logic        mutant_band_info_ready = 1'b0;
+  logic        mutant_fetch_ready = 1'b0;
 
   always @(posedge clk) begin
     started         <= 1'b1;
@@ -50,6 +54,9 @@ module rmsc_pix_in_miter (
     read_column     <= read_column_next;
     band_info_ready <= band_info_ready_next;
     fetch_ready     <= fetch_ready_next;
+
+    mutant_band_info_ready <= mutant_band_info_ready_next;
+    mutant_fetch_ready     <= mutant_fetch_ready_next;
   end
 
   // Outputs of both copies, in port order
@@ -57,6 +64,21 @@ module rmsc_pix_in_miter (
 
   logic [WIDTH-1:0] gold_outputs;
   logic [WIDTH-1:0] mutant_outputs;
+
+  // Readies of the mutant
+  // With VALID_INFO, the window and the read master may answer the mutant
+  // with another ready while band_info_valid or fetch_valid is low, since
+  // the read master's fetch_ready follows the parity of an invalid fetch.
+  logic mutant_band_info_ready_in;
+  logic mutant_fetch_ready_in;
+
+`ifdef VALID_INFO
+  assign mutant_band_info_ready_in = gold_outputs[103] ? band_info_ready : mutant_band_info_ready;
+  assign mutant_fetch_ready_in     = gold_outputs[134] ? fetch_ready : mutant_fetch_ready;
+`else
+  assign mutant_band_info_ready_in = band_info_ready;
+  assign mutant_fetch_ready_in     = fetch_ready;
+`endif
 
   rmsc_pix_in_gold gold (
     .clk              (clk),
@@ -117,18 +139,47 @@ module rmsc_pix_in_miter (
     .read_column      (read_column),
     .band_info_valid  (mutant_outputs[103]),
     .band_info        (mutant_outputs[133:104]),
-    .band_info_ready  (band_info_ready),
+    .band_info_ready  (mutant_band_info_ready_in),
     .fetch_valid      (mutant_outputs[134]),
     .fetch            (mutant_outputs[190:135]),
-    .fetch_ready      (fetch_ready),
+    .fetch_ready      (mutant_fetch_ready_in),
     .tag_error        (mutant_outputs[191]),
     .frame_start      (mutant_outputs[192]),
     .ratio            (mutant_outputs[203:193])
   );
 
+  // Read column
+  // With READ_BEHIND, the read column is at or behind the written column,
+  // by less than half the counter's range, as the window keeps it.
+`ifdef READ_BEHIND
+  logic [15:0] read_lag;
+
+  assign read_lag = gold_outputs[102:87] - read_column;
+
+  always @* begin
+    read_behind: assume (!read_lag[15]);
+  end
+`endif
+
+  // With VALID_INFO, band_info and fetch are compared only while their
+  // valid is high, and with VALID_WRITE the write request only while
+  // write_valid is high. Every other output is compared in every cycle.
+  logic [WIDTH-1:0] compared;
+
+  always @* begin
+    compared = '1;
+`ifdef VALID_INFO
+    compared[133:104] = {30{gold_outputs[103]}};
+    compared[190:135] = {56{gold_outputs[134]}};
+`endif
+`ifdef VALID_WRITE
+    compared[76:3] = {74{gold_outputs[2]}};
+`endif
+  end
+
 `ifndef SINGLE
   always @* begin
-    outputs_equal: assert (gold_outputs == mutant_outputs);
+    outputs_equal: assert ((gold_outputs & compared) == (mutant_outputs & compared));
   end
 `endif
 

@@ -56,15 +56,23 @@ fi
 # that both copies start from zeros like every other register. The stripe
 # and tile macros use the proof's own model of the kit macro, whose words
 # stay an array for the induction and start from zeros too.
+#
+# A reader check (bound as u_reader_check) is a property of the patched
+# copy alone, which is then the reader fed other data while its valid is
+# low, or for a bad input a reader that takes it. Both jobs prove it there.
+carrier=gold
+if grep -q 'u_reader_check' "$check"; then
+  carrier=mutant
+fi
 for copy in gold mutant; do
   extra=""
   kept="select -assert-none t:\$check"
-  if [ "$copy" = gold ]; then
+  if [ "$copy" = "$carrier" ]; then
     extra=$check
-    if [ -f "tests/equiv/${module}_invariants.sv" ]; then
+    if [ "$carrier" = gold ] && [ -f "tests/equiv/${module}_invariants.sv" ]; then
       extra="tests/equiv/${module}_invariants.sv $extra"
     fi
-    kept="select -assert-min 1 t:\$check c:u_mutant_check.* %i"
+    kept="select -assert-min 1 t:\$check c:u_mutant_check.* c:u_reader_check.* %u %i"
   fi
   rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
   TMPDIR=/tmp yosys -q -l "$out/$copy.log" -p "
@@ -74,13 +82,20 @@ for copy in gold mutant; do
     memory_collect
     memory_map t:\$mem_v2 c:*.u_macro.word %d
     flatten
-    chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* %u %d
+    chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* c:u_reader_check.* %u %u %d
     $kept
     opt_clean
     rename $module ${module}_$copy
     write_rtlil $out/$copy.il
   "
 done
+
+# A proof whose bounded search cannot go the usual depth names its own
+# number of solver steps in NAME.steps.
+steps=${EQUIV_PORT_STEPS:-24}
+if [ -f "tests/equiv/$name.steps" ]; then
+  steps=$(cat "tests/equiv/$name.steps")
+fi
 
 # A proof that compares some outputs only while their valid is high names
 # the miter's defines for that, one a line, in NAME.defines.
@@ -102,7 +117,7 @@ proof
 
 [options]
 ports: mode bmc
-ports: depth ${EQUIV_PORT_STEPS:-24}
+ports: depth $steps
 proof: mode prove
 proof: depth 8
 multiclock on
