@@ -129,9 +129,9 @@ check-spares-faults: $(BUILD)/4_2_scan_chains.odb
 
 # The checks that run on every landing: the model's own tests, the bench
 # with coverage and mutants, the faults planted in FRAME_START, the
-# equivalence proofs of the mutants that no test can catch, the flow through
-# global placement with the early sign-off of its constraints, and the
-# four-state simulation.
+# equivalence proofs of the mutants that no test can catch with the checks
+# of the modules that they rely on, the flow through global placement with
+# the early sign-off of its constraints, and the four-state simulation.
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-frame-start ci-equiv ci-physical
 
@@ -155,6 +155,13 @@ ci-equiv:
 	bash tests/equiv/run.sh quad_reset
 	bash tests/equiv/run.sh short_read_any
 	bash tests/equiv/run.sh tile_read_write
+	bash tests/equiv/run.sh stage_a_gate
+	bash tests/equiv/run.sh band_info_reader
+	bash tests/equiv/run.sh fetch_reader
+	bash tests/equiv/run.sh write_reader
+	bash tests/equiv/run.sh gate_margin
+	bash tests/equiv/run.sh read_behind
+	bash tests/equiv/run.sh write_lead
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

@@ -23,4 +23,4 @@ module band_info_reader_check (
 
 endmodule
 
-bind rmsc_window band_info_reader_check u_reader_check (.*);
+bind rmsc_window band_info_reader_check u_property_check (.*);

@@ -1,6 +1,5 @@
-// The window's copy of the band descriptor equals the last descriptor taken
-// while band_info_valid was high, so band_info in other cycles never
-// matters
+// Deliberate bad input: the band_info_reader check on a window that takes
+// band_info at every block start, valid or not
 module band_info_reader_bad_check (
   input logic        clk,
   input logic        band_info_ready,
@@ -23,4 +22,4 @@ module band_info_reader_bad_check (
 
 endmodule
 
-bind rmsc_window band_info_reader_bad_check u_reader_check (.*);
+bind rmsc_window band_info_reader_bad_check u_property_check (.*);

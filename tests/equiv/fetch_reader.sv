@@ -84,4 +84,4 @@ module fetch_reader_check (
 
 endmodule
 
-bind rmsc_axi_rd fetch_reader_check u_reader_check (.*);
+bind rmsc_axi_rd fetch_reader_check u_property_check (.*);

@@ -1,8 +1,5 @@
-// The read master's registers that load from fetch (tile parity, row
-// address, stride and tile states) equal copies that load only while
-// fetch_valid is high. Its fetch_ready follows the parity of an invalid
-// fetch, and the pixel input's proof of stage A lets that ready differ
-// while fetch_valid is low.
+// Deliberate bad input: the fetch_reader check on a read master that marks
+// a tile failed in an AXI reset without fetch_valid
 module fetch_reader_bad_check (
   input logic        clk,
   input logic        rst_n,
@@ -84,4 +81,4 @@ module fetch_reader_bad_check (
 
 endmodule
 
-bind rmsc_axi_rd fetch_reader_bad_check u_reader_check (.*);
+bind rmsc_axi_rd fetch_reader_bad_check u_property_check (.*);

@@ -1,6 +1,5 @@
-// Write gate with margin bit 7 stuck at 0 in its zero test, a bad input for
-// the gate_margin proof. It differs at a margin of exactly 128 columns,
-// which the pop reaches right after a reset.
+// Deliberate bad input: the gate_margin check with margin bit 7 stuck at 0,
+// which the pop reaches at a margin of 128 columns after a reset
 module gate_margin_bad_check (
   input logic         rst_n,
   input logic [15:0]  gate_margin,

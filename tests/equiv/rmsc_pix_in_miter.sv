@@ -161,6 +161,27 @@ module rmsc_pix_in_miter (
   end
 `endif
 
+  // With READ_STEPS, the read column grows by 0, 1 or 33 columns a cycle
+  // and is cleared by a core reset, and in the cycle before it was at or
+  // behind the written column of the copy that carries the check.
+`ifdef READ_STEPS
+  logic [15:0] read_step;
+  logic [15:0] lag;
+  logic        behind_before = 1'b1;
+
+  assign read_step = read_column_next - read_column;
+  assign lag       = mutant_outputs[102:87] - read_column;
+
+  always @(posedge clk) begin
+    behind_before <= !lag[15];
+  end
+
+  always @* begin
+    read_grows: assume (rst_n ? (read_step <= 16'd1 || read_step == 16'd33) : read_column_next == 16'd0);
+    read_behind_before: assume (behind_before);
+  end
+`endif
+
   // With VALID_INFO, band_info and fetch are compared only while their
   // valid is high, and with VALID_WRITE the write request only while
   // write_valid is high. Every other output is compared in every cycle.

@@ -106,6 +106,29 @@ module rmsc_window_miter (
     .block_taken       (block_taken)
   );
 
+  // Written column
+  // With WRITTEN_STEPS, the written column is cleared by a core reset like
+  // the window and grows by at most one column a cycle, and in the cycle
+  // before it led the read column of the copy that carries the check by
+  // -64 to 256 columns.
+`ifdef WRITTEN_STEPS
+  logic [15:0] written_step;
+  logic [15:0] lead_offset;
+  logic        lead_before = 1'b1;
+
+  assign written_step = written_column_next - written_column;
+  assign lead_offset  = written_column - mutant_outputs[25:10] + 16'd64;
+
+  always @(posedge clk) begin
+    lead_before <= lead_offset <= 16'd320;
+  end
+
+  always @* begin
+    written_grows: assume (rst_n ? written_step <= 16'd1 : written_column_next == 16'd0);
+    lead_bounded: assume (lead_before);
+  end
+`endif
+
   // With VALID_DATA, the winner and vector data are compared only while
   // their valid is high, and every other output in every cycle.
 `ifdef VALID_DATA

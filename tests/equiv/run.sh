@@ -17,10 +17,14 @@ trap 'verdict FAIL' ERR
 # Each mutant has a patch of one RTL file and a bound check that compares
 # the mutated expression with the RTL's. A module whose checks need
 # invariants keeps them in MODULE_invariants.sv, and a check may add
-# invariants of its own that only its mutant needs.
+# invariants of its own that only its mutant needs. A property check of
+# the RTL itself has no patch, and both copies are then the RTL.
 patch=tests/equiv/$name.patch
 check=tests/equiv/$name.sv
-file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
+file=""
+if [ -f "$patch" ]; then
+  file=$(sed -n 's#^+++ b/\(rtl/[a-z0-9_]*\.sv\)$#\1#p' "$patch")
+fi
 
 # The proof runs on the module that the check is bound into. That is
 # usually the patched module, but it may be a parent of it, when the
@@ -43,25 +47,28 @@ cp -r rtl "$out/mutant/"
 
 # An offset or fuzz means that the RTL has moved under the patch, so it
 # fails like a rejected hunk.
-if ! patch -d "$out/mutant" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch" > "$out/patch.log" 2>&1 \
-    || grep -qiE 'offset|fuzz|fail|reject|reversed|malformed' "$out/patch.log"; then
-  cat "$out/patch.log"
-  false
+if [ -f "$patch" ]; then
+  if ! patch -d "$out/mutant" -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < "$patch" > "$out/patch.log" 2>&1 \
+      || grep -qiE 'offset|fuzz|fail|reject|reversed|malformed' "$out/patch.log"; then
+    cat "$out/patch.log"
+    false
+  fi
 fi
 
 # Elaboration
 # Each copy is elaborated alone, since both define the same module names.
 # The RTL's own assertions are left out, and the gold copy carries the
-# invariants and the mutant check. Register arrays are mapped to flops, so
+# invariants and the mutant check (the patched copy, for a property check). Register arrays are mapped to flops, so
 # that both copies start from zeros like every other register. The stripe
 # and tile macros use the proof's own model of the kit macro, whose words
 # stay an array for the induction and start from zeros too.
 #
-# A reader check (bound as u_reader_check) is a property of the patched
-# copy alone, which is then the reader fed other data while its valid is
-# low, or for a bad input a reader that takes it. Both jobs prove it there.
+# A property check (bound as u_property_check) is carried by the patched
+# copy alone, which is the RTL itself, a reader fed other data while its
+# valid is low, or for a bad input a module that breaks the property. Both
+# jobs prove it there.
 carrier=gold
-if grep -q 'u_reader_check' "$check"; then
+if grep -q 'u_property_check' "$check"; then
   carrier=mutant
 fi
 for copy in gold mutant; do
@@ -69,10 +76,10 @@ for copy in gold mutant; do
   kept="select -assert-none t:\$check"
   if [ "$copy" = "$carrier" ]; then
     extra=$check
-    if [ "$carrier" = gold ] && [ -f "tests/equiv/${module}_invariants.sv" ]; then
+    if [ -f "tests/equiv/${module}_invariants.sv" ]; then
       extra="tests/equiv/${module}_invariants.sv $extra"
     fi
-    kept="select -assert-min 1 t:\$check c:u_mutant_check.* c:u_reader_check.* %u %i"
+    kept="select -assert-min 1 t:\$check c:u_mutant_check.* c:u_property_check.* %u %i"
   fi
   rtl=$(ls "$out/$copy"/rtl/*.sv | grep -v '/rmsc_pkg.sv$' | tr '\n' ' ')
   TMPDIR=/tmp yosys -q -l "$out/$copy.log" -p "
@@ -82,7 +89,7 @@ for copy in gold mutant; do
     memory_collect
     memory_map t:\$mem_v2 c:*.u_macro.word %d
     flatten
-    chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* c:u_reader_check.* %u %u %d
+    chformal -remove t:\$check c:u_invariants.* c:u_mutant_check.* c:u_property_check.* %u %u %d
     $kept
     opt_clean
     rename $module ${module}_$copy
@@ -106,7 +113,9 @@ fi
 
 # Two jobs: a bounded search of the miter for a difference at the ports,
 # which finds a mutant that changes them early, and the unbounded proof by
-# induction that the mutated expression never differs from the RTL's. The
+# induction that the mutated expression never differs from the RTL's, or
+# that a property check holds. The search leaves out both copies' own
+# checks, whose variable part-selects the AIG flow cannot take. The
 # sums in the pixel input are 16 bits at most, so Yices is safe here.
 # The bounded search runs on ABC, since Yices took minutes a step on the
 # two stripe buffers' macro arrays.
@@ -132,7 +141,7 @@ read_rtlil mutant.il
 ports: read_verilog -formal -sv $defines${module}_miter.sv
 proof: read_verilog -formal -sv -DSINGLE $defines${module}_miter.sv
 prep -top ${module}_miter
-ports: chformal -remove ${module}_gold
+ports: chformal -remove ${module}_gold ${module}_mutant
 select -assert-min 1 t:\$check t:\$assert %u
 setundef -zero -init
 

@@ -1,8 +1,5 @@
-// Stage A behind a gate that is always open. The mutant's stage A differs
-// from the RTL's only after a cycle without a pop or reset, and a core reset
-// carries it into every register that loads from stage A with its gate
-// forced on. No such register reaches a write request, a band descriptor or
-// a fetch while that output is valid.
+// Deliberate bad input: the stage_a_gate check and comparison on a stage A
+// that loads only even words, which must fail
 module stage_a_gate_bad_check (
   input logic         clk,
   input logic         rst_n,

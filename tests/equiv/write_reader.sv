@@ -34,4 +34,4 @@ module write_reader_check (
 
 endmodule
 
-bind rmsc_stripe_buf write_reader_check u_reader_check (.*);
+bind rmsc_stripe_buf write_reader_check u_property_check (.*);

@@ -1,7 +1,5 @@
-// The stripe macros take the write address only while their enable comes
-// from the write, and the write data only with their write enable, both
-// only while write_valid is high. The kit macro ignores its address and
-// data pins otherwise, as the proofs' model of it does.
+// Deliberate bad input: the write_reader check on short macros that write
+// without write_valid
 module write_reader_bad_check (
   input logic       write_valid,
   input logic       edge_valid,
@@ -34,4 +32,4 @@ module write_reader_bad_check (
 
 endmodule
 
-bind rmsc_stripe_buf write_reader_bad_check u_reader_check (.*);
+bind rmsc_stripe_buf write_reader_bad_check u_property_check (.*);
