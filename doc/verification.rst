@@ -366,12 +366,12 @@ confirm each catch.
      - caught, FRAME_COUNT 2 where 3 is expected
    * - 2: 15
      - ``rmsc_icg`` in ``u_pix_in.u_stage_a_gate``: SE stuck at 1
-     - none, the stage A registers reach the descriptor slots in a core reset (*Survivors without a proof*)
-     - stands, not proved
+     - proof ``stage_a_gate`` of every valid write, descriptor and fetch, with checks of their readers (*Stage A gate*)
+     - proved equivalent at the ports of ``rmsc``, ``EQUIV PASS stage_a_gate``
    * - 2: 24
      - ``rmsc_pix_in``: ``gate_margin[10]`` stuck at 0 in ``gate_open``
-     - none, it needs the window's read column as a bound on the pixel input (*Survivors without a proof*)
-     - stands, not proved
+     - proof ``gate_margin``, with the read column bound from ``read_behind`` and ``write_lead`` (*Margin bit*)
+     - proved equivalent, ``EQUIV PASS gate_margin``
    * - 4: 8
      - ``rmsc_ratio_trk``: bit 5 of ``12'hfff`` inverted in ``normalized``
      - proof ``ratio_saturation``, the sum never reaches 4,096
@@ -563,7 +563,9 @@ for a difference at the module's outputs, and the ``proof`` job shows by
 k-induction that the mutated logic never changes what the outputs depend
 on. A job that is undecided or runs past its time limit fails, and each
 proof was seen to fail on a bad input committed beside it. The read-back
-margin proof (*Read-back margin* below) was the first of them.
+margin proof (*Read-back margin* below) was the first of them. A property
+check of a module's own behaviour, on which another proof relies, runs the
+same way (*Stage A gate and margin bit*).
 
 Every other input of the module is free in every cycle and shared by both
 copies, unless an assumption below says otherwise. That includes the pixel
@@ -595,7 +597,26 @@ proof                             what it shows                                t
 ``tile_read_write``               the tile macros' output registers equal the  40 s     ``tile_read_bad``, the
                                   RTL's two cycles after each read, when the                induction fails
                                   infill takes them
+``stage_a_gate``                  no valid write, descriptor or fetch differs  13 s     ``stage_a_gate_bad``, ``ports``
+                                  when stage A's gate is always open                        fails at step 15
+``band_info_reader``              the window takes ``band_info`` only while    275 s    ``band_info_reader_bad``, the
+                                  it is valid                                               induction fails
+``fetch_reader``                  the read master takes ``fetch`` only while   125 s    ``fetch_reader_bad``, ``ports``
+                                  it is valid                                               fails at step 5
+``write_reader``                  the stripe buffer takes the write request    70 s     ``write_reader_bad``, the
+                                  only while it is valid                                    base case fails at step 0
+``gate_margin``                   the write gate margin never reaches 1,024    160 s    ``gate_margin_bad``, ``ports``
+                                  columns                                                   fails at step 13
+``read_behind``                   the window's read column stays at or behind  310 s    ``read_behind_bad``, the
+                                  the written column                                        induction fails
+``write_lead``                    the written column leads the read column by  135 s    ``write_lead_bad``, the
+                                  at most 256 columns                                       base case fails at step 1
 ================================  ===========================================  =======  ===============================
+
+The times of the first eight proofs are those of their first runs. The last
+seven were timed in one run of ``make ci-equiv`` with at most four jobs on
+the machine, in which the first eight took 15 minutes together and the
+whole target 33 minutes.
 
 The saturation of the tracker's normalized log is dead logic. The short
 log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
@@ -656,36 +677,129 @@ holds then, which is stale in the RTL too. The ``ports`` job of every
 proof runs on ABC's bounded model check, since Yices took minutes a step
 on the stripe buffer's macro arrays.
 
-Survivors without a proof
--------------------------
+Stage A gate and margin bit
+---------------------------
 
-Two survivors of the pixel input have neither a test nor a proof, and they
-stay open.
+The two survivors of the pixel input have proofs on ``rmsc_pix_in`` that
+compare fewer outputs or assume more of its inputs than the other proofs,
+so each comes with checks of the modules around it that show the ports of
+``rmsc`` unchanged. A property check (bound as ``u_property_check``) is
+carried by the patched copy alone, which is the RTL itself when the check
+has no patch, and the ``proof`` job proves it there.
+
+Stage A gate
+~~~~~~~~~~~~
 
 The stage A clock gate, always open, loads the stage A registers in cycles
 without a pop. The readers on their own enables take them only with
 ``stage_a_valid`` or one cycle after it, but a core reset forces every gate
-open, and the descriptor slots, the address sums and the fetch slots then
-load from stage A whatever it holds. After a cycle without a pop the
-mutant's stage A holds the skid head rather than the last pop, so a second
-reset copies other flags into the descriptor slots, and
-``bash tests/equiv/run.sh stage_a_gate`` finds ``band_info`` apart at step
-7 with ``band_info_valid`` low (``EQUIV FAIL stage_a_gate``). The window
-takes ``band_info`` only while it is valid, the read master takes
-``fetch`` only with ``fetch_valid``, and the address sums are loaded again
-at the first band after a reset, so we expect the ports of ``rmsc`` to be
-unchanged. A proof needs a miter that compares ``band_info`` and ``fetch``
-only while they are valid, with a check of those two readers.
+open. Stage B, the tracker's site stage, stages C and D, the pair register,
+the write queue, the descriptor slots, the address sums and the fetch
+slots then load from whatever stage A holds. With every output compared,
+the ``ports`` job finds ``band_info`` apart at step 7 with
+``band_info_valid`` low. With ``band_info`` and ``fetch`` compared only
+while valid, it finds ``write_data`` apart at step 15 with ``write_valid``
+low, in a reset that has carried the stale stage A through stages B to D
+into a write queue slot.
+
+``stage_a_gate`` therefore sets ``VALID_INFO`` and ``VALID_WRITE`` in the
+pixel input's miter. The descriptor and the fetch are compared only while
+their valid is high, the write request only while ``write_valid`` is high,
+and every other output in every cycle. The mutant's copy gets its own
+``band_info_ready`` and ``fetch_ready`` while the matching valid is low,
+because the read master's ``fetch_ready`` follows the parity of whatever
+fetch is at its input. As in ``quad_reset``, the check follows each
+register that may differ with a flag. Stage A differs after a cycle without
+a pop or a reset, and each reader takes the flag of what it loads. The
+invariants show that no occupied entry of the write, descriptor or fetch
+queue is flagged. The address sums may differ after a reset, but until the
+first descriptor after it the take side stays in the frame's first band,
+so that descriptor is a frame's first and loads both sums from PREV_BASE.
+The list of registers that load from stage A was read from the RTL, and the
+``ports`` job of 24 steps agrees with it.
+
+Three reader checks show that the readers never use what the weaker
+comparison leaves out. Each is carried by a copy of the reader that gets
+the inverse of its input while the valid is low, which the ``ports`` job
+compares with the RTL.
+
+=====================  ==============  ================================================
+check                  reader          what it shows
+=====================  ==============  ================================================
+``band_info_reader``   window          ``band_info_current`` equals a copy that loads
+                                       only while ``band_info_valid`` is high
+``fetch_reader``       read master     the tile parity, row address, stride and tile
+                                       states equal copies that load from ``fetch``
+                                       only while ``fetch_valid`` is high
+``write_reader``       stripe buffer   the macros take the write address only on an
+                                       enable of the write and the write data only
+                                       with a write enable, both only while
+                                       ``write_valid`` is high
+=====================  ==============  ================================================
+
+The pixel input takes ``band_info_ready`` and ``fetch_ready`` only with
+their valids, which the miter covers. That ``band_info`` reaches nothing in
+the window but ``band_info_current``, and ``fetch`` nothing in the read
+master but the registers of the check and ``fetch_ready``, was read from
+the RTL. The stripe buffer's check relies on the kit macro ignoring its
+address and data pins without its enable and write enable, as the proofs'
+model of it does. Its copy inverts only ``write_short`` and
+``write_parity``, and its ``ports`` job stops at 6 steps
+(``write_reader.steps``), since ABC did not pass step 7 in 10 minutes on
+two stripe buffers whose write enables differ in form. The property itself
+is combinational, and the ``proof`` job shows it in every state.
+
+Margin bit
+~~~~~~~~~~
 
 The margin bit mutant differs from the RTL only when the write gate margin
-is exactly 1,024 columns, which needs the leading edge 14 bands ahead of
-the band being popped. The window reads only written columns, so the
-leading edge is about two bands ahead at most. In ``rmsc_pix_in`` alone
-the read column is a free input, so the mutant does change the pop there
-(``EQUIV FAIL gate_margin``, outputs apart at step 13). A proof needs the
-window to keep its read column at or behind the written column, that bound
-as an assumption of the pixel input's miter, and an invariant that ties the
-written column to the pop position.
+is exactly 1,024 columns. ``gate_margin`` sets ``READ_BEHIND``, which
+assumes in the pixel input's miter that the read column is at or behind the
+written column, by less than half the counter's range. An invariant ties
+the written column to the pop position (the columns completed by the odd
+words already committed), and with the gate band two bands behind the pop
+band the margin is then at most 128. Without the assumption the ``ports``
+job finds the outputs apart at step 13.
+
+The assumption holds only with the window and the pixel input together,
+since the window keeps the read column behind the written column and the
+pixel input keeps the written column near the read column. Two property
+checks of the RTL show it, each assuming of the other only what the other
+shows:
+
+===============  ==================  ========================================  ========================================
+proof            module              shows                                     assumes (miter define)
+===============  ==================  ========================================  ========================================
+``read_behind``  ``rmsc_window``     the read column is at or behind the       the written column is cleared by a core
+                                     written column, grows by 0, 1 or 33       reset and grows by at most 1 a cycle,
+                                     columns a cycle and is cleared by a       and in the cycle before it led the read
+                                     core reset                                column by -64 to 256 (``WRITTEN_STEPS``)
+``write_lead``   ``rmsc_pix_in``     the written column leads the read         the read column is cleared by a core
+                                     column by -64 to 256 columns, grows by    reset and grows by 0, 1 or 33 a cycle,
+                                     at most 1 a cycle and is cleared by a     and in the cycle before it was at or
+                                     core reset                                behind the written column
+                                                                               (``READ_STEPS``)
+===============  ==================  ========================================  ========================================
+
+The lead and the lag are assumed only for the cycle before, and each step
+size is a fact of the other side's own registers, which an input that holds
+its value always meets. If either claim failed, its first failure would
+come while every assumption of both proofs still held, which the proofs
+exclude, so both hold in every cycle and ``READ_BEHIND`` with them.
+``read_behind`` ties the leading edge to the block and the refill (while
+matching it is the band's first column plus the block, 33 and the pending
+reads), the read column to the leading edge (the columns read in the band,
+and the 33 read ahead only at a band start without a refill), and the read
+pipeline to the step count, since a column of the next band must be
+decided by step 7, or the block shifts in an invalid column with no read
+pending. ``write_lead`` adds that the pop column is never more than 129
+columns past the read column, from the gate's registered margin.
+
+The assumptions of both proofs can be met together for many cycles. Cover
+runs outside the suite, on each proof's own miter and copies, reached a
+read column of 3 at step 35 under ``WRITTEN_STEPS`` and a write request
+at step 21 under ``READ_STEPS``, and each bad input fails under the same
+assumptions.
 
 Survivors that the interface allows
 -----------------------------------

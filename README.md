@@ -106,8 +106,16 @@ What stays open or weak:
   before. A fix pass that itself left a path below 8 ps would fail the
   stage.
 - Two survivors of the pixel input, the stage A clock gate held open and
-  bit 10 of the write gate's margin, have neither a test nor a proof. The
-  two clock gates without their reset force are proved only for valid
+  bit 10 of the write gate's margin, have no test but are proved
+  equivalent on `rmsc_pix_in`. The stage A proof compares the write
+  request, descriptor and fetch only while valid, and checks of the three
+  readers show that they take nothing else. Which registers load from
+  stage A, `band_info` and `fetch` was read from the RTL, and the stripe
+  buffer's check relies on the kit macro ignoring its pins without an
+  enable. The margin proof assumes the read column at or behind the
+  written column, which two checks of the window and the pixel input
+  show, each assuming the other's bound in the cycle before. The two
+  clock gates without their reset force are proved only for valid
   transfers, the infill's proof assumes how `rmsc_axi_rd` holds its tile
   flags, and the macro wrappers' proofs assume from the RTL that the
   readers take a word two cycles after its read. In `registers` and
@@ -349,7 +357,10 @@ stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
 simulation. On release 1.5 it passed in CI at commit 24f2d2e in 31
 minutes, and again at commit eab3414 from a clean clone with an empty HOME,
-8 threads, in 31 minutes.
+8 threads, in 31 minutes. Since the proofs of the stage A gate and margin
+bit survivors and their seven checks were added, `make ci-equiv` alone
+takes 33 minutes, so `make ci` takes at least that long. Only `make
+ci-equiv` was run on that tree, not the whole of `make ci`.
 
 | target | what it builds |
 |---|---|
