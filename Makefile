@@ -146,22 +146,15 @@ ci-function: ci-model
 ci-frame-start:
 	bash tests/frame_start/run.sh
 
+# Two proofs run at a time, each as two solver jobs. Every proof runs even
+# after one fails, and xargs then ends non-zero.
+EQUIV_PROOFS := engine_margin read_counted ratio_saturation load_stage \
+	best_reset quad_reset short_read_any tile_read_write \
+	stage_a_gate band_info_reader fetch_reader write_reader \
+	gate_margin read_behind write_lead
+
 ci-equiv:
-	bash tests/equiv/run.sh engine_margin
-	bash tests/equiv/run.sh read_counted
-	bash tests/equiv/run.sh ratio_saturation
-	bash tests/equiv/run.sh load_stage
-	bash tests/equiv/run.sh best_reset
-	bash tests/equiv/run.sh quad_reset
-	bash tests/equiv/run.sh short_read_any
-	bash tests/equiv/run.sh tile_read_write
-	bash tests/equiv/run.sh stage_a_gate
-	bash tests/equiv/run.sh band_info_reader
-	bash tests/equiv/run.sh fetch_reader
-	bash tests/equiv/run.sh write_reader
-	bash tests/equiv/run.sh gate_margin
-	bash tests/equiv/run.sh read_behind
-	bash tests/equiv/run.sh write_lead
+	printf '%s\n' $(EQUIV_PROOFS) | xargs -P 2 -n 1 bash tests/equiv/run.sh
 
 ci-physical: ci-flow
 	signoff run signoff/rmsc.toml --early $(BUILD)/4_2_scan_chains.odb -j 4 --out build/signoff/ci-early

@@ -367,7 +367,7 @@ confirm each catch.
    * - 2: 15
      - ``rmsc_icg`` in ``u_pix_in.u_stage_a_gate``: SE stuck at 1
      - proof ``stage_a_gate`` of every valid write, descriptor and fetch, with checks of their readers (*Stage A gate*)
-     - proved equivalent at the ports of ``rmsc``, ``EQUIV PASS stage_a_gate``
+     - proved equivalent on ``rmsc_pix_in`` while valid, readers checked, ``EQUIV PASS stage_a_gate``
    * - 2: 24
      - ``rmsc_pix_in``: ``gate_margin[10]`` stuck at 0 in ``gate_open``
      - proof ``gate_margin``, with the read column bound from ``read_behind`` and ``write_lead`` (*Margin bit*)
@@ -614,9 +614,9 @@ proof                             what it shows                                t
 ================================  ===========================================  =======  ===============================
 
 The times of the first eight proofs are those of their first runs. The last
-seven were timed in one run of ``make ci-equiv`` with at most four jobs on
-the machine, in which the first eight took 15 minutes together and the
-whole target 33 minutes.
+seven were timed in one run of the fifteen in a row with at most four jobs
+on the machine, which took 33 minutes. ``make ci-equiv`` runs two proofs at
+a time and took 15 minutes beside a layout run of 8 threads.
 
 The saturation of the tracker's normalized log is dead logic. The short
 log of a 12-bit site is at most 3,071 (0xBFF) and the ratio at most 1,024,
@@ -796,7 +796,8 @@ pending. ``write_lead`` adds that the pop column is never more than 129
 columns past the read column, from the gate's registered margin.
 
 The assumptions of both proofs can be met together for many cycles. Cover
-runs outside the suite, on each proof's own miter and copies, reached a
+runs on each proof's own miter and copies, which are not kept in the suite
+and were run once, reached a
 read column of 3 at step 35 under ``WRITTEN_STEPS`` and a write request
 at step 21 under ``READ_STEPS``, and each bad input fails under the same
 assumptions.

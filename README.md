@@ -357,10 +357,10 @@ stitching with the floorplan check and the spare plan's fault test,
 `signoff run --early` on the stitched database, and the four-state reset
 simulation. On release 1.5 it passed in CI at commit 24f2d2e in 31
 minutes, and again at commit eab3414 from a clean clone with an empty HOME,
-8 threads, in 31 minutes. Since the proofs of the stage A gate and margin
-bit survivors and the five checks they rely on were added, `make ci-equiv`
-alone takes 33 minutes, so `make ci` takes at least that long. Only `make
-ci-equiv` was run on that tree, not the whole of `make ci`.
+8 threads, in 31 minutes. The proofs of the two pixel-input survivors and
+the five checks that they rely on came after that. `make ci-equiv` now runs
+its fifteen proofs two at a time and took 15 minutes; `make ci` as a whole
+has not run with them yet.
 
 | target | what it builds |
 |---|---|
