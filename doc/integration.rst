@@ -134,7 +134,9 @@ clock pins, so their arcs already contain the block's own tree.
 
 The table gives the mean arrival and the worst distance of a port register
 from that mean, at each corner, from the sign-off clocks check of run 31,
-release 1.5's release run. The shift mode gave the same figures.
+release 1.5's first release run. Run 32, its release run from one make
+command, built the same layout byte for byte. The shift mode gave the same
+figures.
 
 =========  ======  ====================  ========================  ===============
 clock      corner  mean arrival, run 31  port-register skew,       sign-off limit

@@ -847,9 +847,11 @@ release 1.3's function together with the mends listed under *RTL freeze*.
 The outline, floorplan, spare plan and flow are those of release 1.2, so the
 spare groups of *ECO capacity* are placed again and every one of them is
 free. The block's one sign-off configuration, ``signoff/rmsc.toml``, signs it
-off, and release 1.3's ECO is not built for it. Run 31, its release run,
-gave SIGNOFF PASS with +32.5 ps of setup at SS, +8.5 ps of hold at FF,
+off, and release 1.3's ECO is not built for it. Run 31, its first release
+run, gave SIGNOFF PASS with +32.5 ps of setup at SS, +8.5 ps of hold at FF,
 29.7 ps of core_clk port-register skew at SS, 43.6 ps of clock-pin slew at
 TT, 4.94 and 22.71 mW of clock and standard-cell power (estimates) and
-1.95% of IR drop. Other figures in this document that name no release 1.5
-run are release 1.2's or earlier.
+1.95% of IR drop. Run 32 built the same layout byte for byte from one
+``make signoff`` and passed sign-off against those figures. Other figures
+in this document that name no release 1.5 run are release 1.2's or
+earlier.

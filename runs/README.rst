@@ -361,3 +361,13 @@ that decided something.
      - 0
      - 14,262
      - ``release_run30_run31.rst``
+   * - run 32
+     - f5b54cb, the RTL with FRAME_START and the five mends
+     - one make signoff --release from a clean clone of aa1dbc9 (build inputs equal to f5b54cb's), SIGNOFF PASS against run 31's recorded figures; layout, views and clock reports equal to run 31's
+     - +32.5
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 14,262
+     - ``release_run32.rst``

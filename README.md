@@ -21,19 +21,20 @@ integration notes (`integration.rst`). Runs are recorded in `runs/`.
 
 ## Status
 
-The design is **signed off** at its level as release 1.5. Run 31 is its
-release run, from a clean clone of commit f5b54cb beside the project into an
-empty build folder. One `make signoff SIGNOFF_FLAGS="--release --record"`
-built the layout, the views and the reports and passed every project script
-(scan shift through 16 chains, four-state simulation, layout check with the
-spare plan, reserved M7 tracks, six clock reports), but the sign-off
-command refuses to record and release in one run. On that build we then
-recorded the figures in a run of their own and ran `signoff run
-signoff/rmsc.toml --release`, which gave SIGNOFF PASS with 30 checks passed
-and nothing open (`runs/release_run30_run31.rst`). Commit 3da0df0 adds
-run 31's recorded figures (`runs/signoff.csv`), which a release sign-off
-compares against, and its documents; nothing that the build reads changed
-after f5b54cb.
+The design is **signed off** at its level as release 1.5. Run 32 is its
+release run: one `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+of commit aa1dbc9 beside the project into an empty build folder, 8 threads,
+165 minutes. It built the layout, the views and the reports, passed every
+project script (scan shift through 16 chains, four-state simulation, layout
+check with the spare plan, reserved M7 tracks, six clock reports) and gave
+SIGNOFF PASS with 30 checks passed and nothing open, the record check
+included (`runs/release_run32.rst`). Its layout, views and clock reports
+equal those of run 31, the first release run, built from a clean clone of
+commit f5b54cb (`runs/release_run30_run31.rst`). The sign-off command
+refuses to record and release in one run, so run 31 recorded its figures
+(`runs/signoff.csv`) in a run of its own on its build, and run 32 is
+compared with them. Nothing that the build reads changed after f5b54cb, and
+the commits after aa1dbc9 change only documents, run records and proofs.
 
 Release 1.5 is a new layout of the RTL with release 1.3's FRAME_START
 function and the mends of five faults that tests at the block's ports found
@@ -50,8 +51,8 @@ each test found before the mends:
 | AXI port | only the AXI reset clears `axi_rready` | `rready_reset`, in `core_reset` |
 | AXI port | the raw `aresetn` gates `axi_arvalid` at the pin | `arvalid_reset`, in `axi_reset` |
 
-The figures below come from run 31 at commit f5b54cb, with release 1.2's
-run 23 beside them. Power and IR drop rest on the fakerams' typical-only
+The figures below come from run 31 at commit f5b54cb, which run 32
+repeats, with release 1.2's run 23 beside them. Power and IR drop rest on the fakerams' typical-only
 views and are estimates.
 
 | target | specification | release 1.5, run 31 | release 1.2, run 23 | state |
@@ -88,13 +89,12 @@ hierarchy.
 
 What stays open or weak:
 
-- The figures in `runs/signoff.csv` were recorded from run 31's own
-  build, by `signoff run --record --only` with the checks that give them,
-  just before its release sign-off, so the record check compares run 31
-  with itself. Run 30's sign-off, which was to record them from another
-  build, was stopped by the machine's memory while run 31 was routing,
-  after its slack, power, equivalence, LVS and crossing checks had passed,
-  and runs 30 and 31 are not the same layout (see *Release 1.5*).
+- The figures in `runs/signoff.csv` were recorded from run 31's build,
+  and run 32 is the same layout byte for byte, so the record check shows
+  that the build repeats and not how far the figures may move. Run 30, a
+  development build in the working tree, routed differently from the same
+  global route (27,188 and 27,150 violations after the first pass), and we
+  did not find why.
 - The five new tests have known limits (verification plan, *What is not
   checked*): `enable_capture` relies on the clock phases repeating at the
   rated periods, `status_reset` checks RATIO only while the ratio is steady,
