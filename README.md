@@ -359,8 +359,9 @@ simulation. On release 1.5 it passed in CI at commit 24f2d2e in 31
 minutes, and again at commit eab3414 from a clean clone with an empty HOME,
 8 threads, in 31 minutes. The proofs of the two pixel-input survivors and
 the five checks that they rely on came after that. `make ci-equiv` now runs
-its fifteen proofs two at a time and took 15 minutes; `make ci` as a whole
-has not run with them yet.
+its fifteen proofs two at a time and took 15 minutes, and `make ci` with
+them passed from a clean clone of commit 1b3bb2b with an empty HOME in 34
+minutes, beside run 32's routing and sign-off.
 
 | target | what it builds |
 |---|---|
