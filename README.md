@@ -52,8 +52,8 @@ each test found before the mends:
 | AXI port | the raw `aresetn` gates `axi_arvalid` at the pin | `arvalid_reset`, in `axi_reset` |
 
 The figures below come from run 31 at commit f5b54cb, which run 32
-repeats, with release 1.2's run 23 beside them. Power and IR drop rest on the fakerams' typical-only
-views and are estimates.
+repeats, with release 1.2's run 23 beside them. Power and IR drop rest on
+the fakerams' typical-only views and are estimates.
 
 | target | specification | release 1.5, run 31 | release 1.2, run 23 | state |
 |---|---|---|---|---|
@@ -148,9 +148,9 @@ What stays open or weak:
   estimates, taking those four buffers out moves the register from +22.4
   to +18.9 ps, so their load on that net accounts for 3.5 ps
   (`scripts/port_balance_trace.tcl`, run in openroad with BUILD set to
-  run 31's build folder). Routing added
-  the rest. A second balance pass over the port registers would catch it;
-  it is not in the flow, since it would change the layout.
+  run 31's build folder). Routing added the rest. A second balance pass
+  over the port registers would catch it; it is not in the flow, since it
+  would change the layout.
 
 ## Release 1.5
 
